@@ -1,0 +1,454 @@
+Kloof-BBM interface
+===================
+
+Kloof-BBM takes two 10-bit samples of every bucket from the digitizer, forms a phase and a charge for each bucket, and sums both over 2^N turns in one of two banks while you drain the other. You configure it and read it over SPI, and you can receive every finished bank on the 8-bit DDR result stream. This page gives what you see at the pins and in the registers, with enough detail to verify the chip from it.
+
+Ports
+-----
+
+Every signal port passes through an IHP I/O pad. Outputs use ``sg13g2_IOPadOut16mA`` and are specified for a 10 pF board load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - core
+     - Core clock, 133.24 MHz (7.505 ns), four thirds of the RF.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Assertion is asynchronous. Release is synchronized in each clock domain.
+   * - ``dig_dco``
+     - in
+     - dco
+     - Digitizer clock, 99.93 MHz (10.007 ns). One bucket per rising edge.
+   * - ``dig_data[19:0]``
+     - in
+     - dco
+     - Two samples of one bucket, 10-bit two's complement each. Bits 9:0 hold the earlier sample (s0), bits 19:10 the later one (s1).
+   * - ``dig_mark``
+     - in
+     - dco
+     - Revolution marker. High with bucket 0 of every turn.
+   * - ``str_clk``
+     - out
+     - sout
+     - Forwarded stream clock, 33.31 MHz (30.02 ns). Each edge lies midway between two data changes.
+   * - ``str_data[7:0]``
+     - out
+     - sout
+     - Stream byte. A new byte every 15.01 ns, valid about each ``str_clk`` edge.
+   * - ``str_frame``
+     - out
+     - sout
+     - High for every byte of a stream frame, low between frames.
+   * - ``spi_sclk``
+     - in
+     - sclk
+     - SPI clock, up to 20 MHz, mode 0 (idle low, data sampled on the rise).
+   * - ``spi_cs_n``
+     - in
+     - sclk
+     - SPI chip select, active low. High ends a frame.
+   * - ``spi_mosi``
+     - in
+     - sclk
+     - SPI data in, MSB first, sampled on the sclk rise.
+   * - ``spi_miso``
+     - out
+     - sclk
+     - SPI data out, MSB first, changed on the sclk fall. Low outside the data phase of a read.
+   * - ``tck``
+     - in
+     - tck
+     - Scan shift clock, 25 MHz. Used only with ``test_mode`` high.
+   * - ``test_mode``
+     - in
+     - static
+     - Low in functional mode. High selects ``tck`` for every register, holds every reset released and holds every clock gate open with ``scan_en``.
+   * - ``scan_en``
+     - in
+     - tck
+     - Scan shift enable.
+   * - ``scan_in[2:0]``
+     - in
+     - tck
+     - Scan chain inputs.
+   * - ``scan_out[2:0]``
+     - out
+     - tck
+     - Scan chain outputs, held low while ``test_mode`` is low.
+
+Tie ``test_mode`` and ``scan_en`` low and ``tck`` to either level in functional use.
+
+Clock and timing at the pins
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Reference edge at the pad
+     - Window
+   * - ``dig_data``, ``dig_mark``
+     - ``dig_dco`` rise
+     - change 2.0 ns to 5.5 ns after the edge
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` rise
+     - valid from 20 ns before to 10 ns after the rise
+   * - ``spi_miso``
+     - ``spi_sclk`` fall
+     - valid within 15 ns of the fall
+   * - ``str_data``, ``str_frame``
+     - both ``str_clk`` edges
+     - valid from 5.5 ns before to 5.5 ns after each edge
+   * - ``scan_in``
+     - ``tck`` rise
+     - change 5 ns to 15 ns after the edge
+   * - ``scan_out``
+     - ``tck`` rise
+     - valid within 15 ns of the edge
+
+The digitizer, SPI, core and scan clocks are asynchronous to each other. ``str_clk`` is derived from ``core_clk``.
+
+Datapath
+--------
+
+The core reads one bucket per core cycle from its input FIFO. The digitizer supplies three buckets every four core cycles, so the core keeps up with every bucket of every turn. For each bucket b the chip computes a phase and a charge as follows. All shifts are arithmetic and round toward minus infinity unless a rounding constant is added. ``x[2b]`` is s0 and ``x[2b+1]`` is s1 of bucket b. Neighbors across the turn boundary are the buckets that came before and after in time, so bucket 0 uses bucket 255 of the previous turn.
+
+Deconvolution, with ``TAPS`` taps (6 in this design) and the 12-bit signed coefficients ``COEF[k][j]``:
+
+.. code-block:: text
+
+   acc_k  = sum over j = 0 .. TAPS-1 of COEF[k][j] * x[2b - TAPS/2 + 1 + j]      (k = 0, 1)
+   z[2b+k] = (acc_k + 512) >> 10                                                (16-bit signed)
+
+Correlation with the four 12-bit signed template taps ``T[b][i]`` of bucket b, at the lags L = -1, 0 and +1:
+
+.. code-block:: text
+
+   c_L = (sum over i = 0 .. 3 of T[b][i] * z[2b - 1 + L + i]) >> 6              (24-bit signed)
+
+Parabolic fit:
+
+.. code-block:: text
+
+   num = c_{+1} - c_{-1}
+   den = 2*c_0 - c_{-1} - c_{+1}
+   if den <= 0:   q = 0, n = 0
+   else:          n = min(|num|, den),  q = floor(n * 2^16 / den)                 (0 .. 65536)
+   phase = (q + 2) >> 2, negated when num < 0                                    (16-bit signed)
+   amp   = c_0 + ((n * q) >> 19)
+
+Charge, with the 24-bit signed baseline and the 24-bit unsigned gain of bucket b (gain 2^20 is unity):
+
+.. code-block:: text
+
+   diff   = amp - baseline, saturated to [-2^19, 2^19 - 1]
+   charge = (diff * gain + 2^19) >> 20, saturated to [-2^19, 2^19 - 1]          (20-bit signed)
+
+The phase is in units of 2^-16 of a bucket (0.1527 ps) and lies within plus and minus 2^14. Each bank holds, for each bucket, the 32-bit two's complement sums of the phase and of the charge over the 2^N turns of one period. The sums wrap modulo 2^32 and cannot overflow for N up to 12.
+
+Runs, periods and banks
+-----------------------
+
+The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap, and turns are counted on wraps, never on the marker.
+
+Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. A marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker.
+
+Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Entered
+     - Buckets
+   * - ``IDLE``
+     - 0
+     - after reset, and at the wrap that ends ``EMPTY``
+     - not accumulated; front end, correlator and accumulators gated
+   * - ``FILL``
+     - 1
+     - at a wrap with ``RUN`` set while ``IDLE``, and after a realignment while running
+     - processed, not accumulated (fills the deconvolution and correlation windows)
+   * - ``ACCUMULATE``
+     - 2
+     - at the wrap that ends ``FILL``
+     - accumulated into the active bank
+   * - ``EMPTY``
+     - 3
+     - at the period end after ``RUN`` was cleared
+     - processed, not accumulated (empties the pipeline)
+
+A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at the wrap that starts the period (values above 12 count as 12). Its first turn writes each bucket's value in place of adding to it. At the wrap that ends a period, the bucket at the wrap already belongs to the new period: it takes the new bank, the first-turn tag and the new state. In the following core cycle, ownership of the two banks flips at all four accumulator memories. A run that is stopped always ends at a period end, so the last period is complete.
+
+Each bucket carries its bank and tags through the pipeline. A bucket of the old bank that is still in the pipeline at the swap is written into the old bank. Reads of the idle bank, by the stream or by SPI, wait until the last bucket of the old bank has been written, which takes about 45 core cycles after the swap.
+
+If the chip loses alignment during ``ACCUMULATE``, the period in progress is broken: the sticky ``BROKEN`` flag sets, the run goes to ``FILL`` at the realigning marker, and the period then starts again in the same bank from its first turn.
+
+Drain and overrun. At each swap the idle bank is due for draining. With ``CONTROL.STREAM_EN`` set, the chip sends it on the stream. Otherwise you read it over SPI and then write ``COMMAND.DRAIN_ACK``. If a bank is still due at the next swap, the sticky ``OVERRUN`` flag sets and a stream frame in progress ends at once (``str_frame`` falls after the current byte). The stream needs N of 4 or more, and SPI alone needs N of 9 or more.
+
+SPI
+---
+
+The SPI port is mode 0, MSB first. A frame starts with the fall of ``spi_cs_n`` and ends with its rise. ``spi_cs_n`` must fall at least 20 ns before the first sclk rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write frame
+     - Read frame
+   * - 0 to 7
+     - command, bit 7 = 0
+     - command, bit 7 = 1
+   * - 8 to 15
+     - address
+     - address
+   * - 16 to 31
+     - data of the first word
+     - two dummy bytes (``spi_miso`` low)
+   * - then
+     - data of further words
+     - data of the first word, then further words
+
+Command byte: bit 7 is the direction (1 for read), bits 2:0 the space, bits 6:3 are 0. A command with bits 6:3 not 0, or with an unknown space, is ignored for the rest of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Contents
+     - Word bits
+     - Access
+   * - 0
+     - registers
+     - 32
+     - read and write
+   * - 1
+     - templates (``u_tpl``), 256 entries
+     - 48
+     - read and write
+   * - 2
+     - gain and baseline (``u_gbl``), 256 entries
+     - 48
+     - read and write
+   * - 3
+     - snapshot (``u_snap``), 256 entries
+     - 32
+     - read only
+   * - 4
+     - sums of the idle bank, 256 entries
+     - 64
+     - read only
+
+Bursts. While ``spi_cs_n`` stays low, the frame goes on with the next word at the next address (modulo 256). A write word is written only when all its bits have arrived, so an unfinished word is dropped. Writes to read-only spaces are ignored.
+
+Read timing. The chip fetches each word during the two dummy bytes, or during the previous word of a burst. If a word is not ready in time, ``spi_miso`` sends all ones for that word and the sticky ``SPI_LATE`` flag sets. A read of the idle bank right after a swap waits for the old bank's last write and is still ready within the two dummy bytes.
+
+Word layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Bits
+     - Field
+   * - 1
+     - 12i+11 : 12i
+     - template tap ``T[b][i]``, i = 0 .. 3, 12-bit signed
+   * - 2
+     - 47 : 24
+     - gain, 24-bit unsigned, 2^20 is unity
+   * - 2
+     - 23 : 0
+     - baseline, 24-bit signed
+   * - 3
+     - 20
+     - marker
+   * - 3
+     - 19 : 10, 9 : 0
+     - s1, s0 as received
+   * - 4
+     - 63 : 32
+     - phase sum
+   * - 4
+     - 31 : 0
+     - charge sum
+
+Registers
+---------
+
+Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`` sets the reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B42_4D01
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - bit 0 ``RUN``, bit 1 ``STREAM_EN``, bits 5:2 ``N``, bits 9:6 ``REGION_ON`` (front end, correlator, accumulators, control), bit 16 ``PIPE_RESET``, bit 17 ``RX_RESET``. Reset 0.
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - see below
+   * - 0x03
+     - ``COMMAND``
+     - W
+     - bit 0 ``SNAP_ARM``, bit 1 ``DRAIN_ACK``. Reads 0.
+   * - 0x04
+     - ``TURNS``
+     - R
+     - bits 15:0, wraps counted since ``rst_n``. A turn has the number that ``TURNS`` holds after its own wrap.
+   * - 0x05
+     - ``PERIODS``
+     - R
+     - bits 15:0, periods completed since ``rst_n``
+   * - 0x10 + j
+     - ``COEF0_j``
+     - RW
+     - bits 11:0, ``COEF[0][j]``, j < ``TAPS``. Reset 1024 for j = TAPS/2 - 1, else 0.
+   * - 0x20 + j
+     - ``COEF1_j``
+     - RW
+     - bits 11:0, ``COEF[1][j]``, j < ``TAPS``. Reset 1024 for j = TAPS/2, else 0.
+
+The reset coefficients pass the samples through unchanged. Reads of a coefficient give it sign-extended to 32 bits.
+
+``STATUS``. Writing 1 to a sticky bit clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 1 : 0
+     - ``STATE``
+     - run state code
+   * - 2
+     - ``ALIGNED``
+     - the bucket counter is aligned to the marker
+   * - 3
+     - ``IDLE_BANK``
+     - the bank that the stream and space 4 read
+   * - 4
+     - ``DUE``
+     - the idle bank has not been drained
+   * - 5
+     - ``SNAP_BUSY``
+     - a snapshot is armed or being written
+   * - 8
+     - ``MARK_ERR``
+     - sticky: a missing, early or extra marker
+   * - 9
+     - ``FIFO_OVF``
+     - sticky: the input FIFO was full and a word was lost
+   * - 10
+     - ``OVERRUN``
+     - sticky: a bank was still due at a swap
+   * - 11
+     - ``BROKEN``
+     - sticky: a period was broken by a loss of alignment
+   * - 12
+     - ``SPI_LATE``
+     - sticky: a read word was not ready in time
+   * - 13
+     - ``REFUSED``
+     - sticky: a write was refused during a pipeline reset
+   * - 16
+     - ``PIPE_RESET``
+     - the pipeline reset is active
+   * - 17
+     - ``RX_RESET``
+     - the receiver reset is active
+
+Snapshot. Writing ``COMMAND.SNAP_ARM`` arms the snapshot. The next 256 aligned buckets from bucket 0 on are written to space 3, and ``SNAP_BUSY`` then clears. It works in every run state.
+
+Stream
+------
+
+The stream sends each bank that is due while ``STREAM_EN`` is set, as one frame of 2052 bytes, and ``str_clk`` runs while ``STREAM_EN`` is set. A byte changes midway between two ``str_clk`` edges, so you capture one byte at every edge, rising and falling, and keep the bytes with ``str_frame`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - 0xB5
+   * - 1
+     - bit 7 bank, bit 6 period broken, bit 5 marker error in the period, bit 4 ``OVERRUN`` before this frame, bits 3:0 N
+   * - 2, 3
+     - ``TURNS`` at the period's first turn, high byte first
+   * - 4 + 8b to 11 + 8b
+     - bucket b: phase sum, then charge sum, each most significant byte first
+
+A frame takes 30.8 us. A frame that ``OVERRUN`` cut short has fewer bytes.
+
+Resets
+------
+
+``rst_n`` resets every domain and every register. Each domain can also be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Domain
+     - Reset alone
+     - While in reset and after
+   * - dco
+     - ``CONTROL.RX_RESET``
+     - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. The core runs the FIFO empty, loses alignment and realigns on the first marker after the release.
+   * - core
+     - ``CONTROL.PIPE_RESET``
+     - Valid bits, tags, run state and drain state clear. Registers, coefficients, memory contents and the FIFO read pointer are kept. The FIFO stops being read, so it overflows. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS``, and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE`` and the chip realigns on the next marker.
+   * - sclk
+     - ``spi_cs_n`` high
+     - The frame logic is held in reset. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SPI access to ``u_tpl`` or ``u_gbl`` while buckets flow
+     - The access waits for a cycle without a bucket at that memory, which comes within 8 core cycles. A bucket in the same turn reads the entry either before or after the write; the order is free. Write the memories outside ``ACCUMULATE`` for defined results.
+   * - Stream and SPI read of the idle bank at once
+     - The stream goes first. The SPI read is served in the next free cycle and is still in time.
+   * - SPI read of the idle bank right after a swap
+     - It waits for the last write of the old bank and returns the finished sum.
+   * - SPI read of the snapshot while it is being written
+     - The entry is read either before or after its write; the order is free. ``SNAP_BUSY`` tells you when the snapshot is complete.
+   * - ``SNAP_ARM`` while ``SNAP_BUSY``
+     - The capture restarts at the next bucket 0.
+   * - ``RUN`` cleared and set again before the run has stopped
+     - Only the value at each wrap counts.
+   * - Any SPI access during ``rst_n``
+     - Nothing is accepted. The frame is ignored up to the next fall of ``spi_cs_n``.
+   * - SPI access during the pipeline reset
+     - As in the reset table.
+   * - Digitizer words during the receiver reset
+     - Dropped at the pins.

@@ -1,0 +1,363 @@
+Kloof-BBM plan
+==============
+
+Kloof-BBM is a bunch-by-bunch charge and arrival-phase monitor for a storage ring with 99.93 MHz RF and 256 buckets. It sits behind a 10-bit digitizer that samples the filtered button sum twice per bucket and forwards its clock. The chip deconvolves the samples, correlates every bucket with its template at three lags, fits a parabola for phase and charge, and sums both over 2^N turns in ping-pong banks that you drain over SPI or an 8-bit DDR stream. It is one flat chip in IHP SG13G2 with its pad ring, named ``bbm_chip``, with the core logic in ``bbm_core``. The pins, registers and arithmetic are specified in the interface document (doc/interface.rst); this plan gives the structure, the clocking, the floorplan and the budgets.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bucket rate (RF)
+     - 99.93 MHz, 10.007 ns a bucket
+   * - Turn
+     - 256 buckets, 2.5618 us
+   * - Core clock
+     - 133.24 MHz (4/3 RF), 7.505 ns, 341.3 cycles a turn
+   * - Input
+     - one bucket a ``dig_dco`` cycle, three buckets every four core cycles
+   * - Phase unit
+     - 2^-16 bucket, 0.1527 ps
+   * - Stream
+     - one byte every 15.01 ns, 66.6 Mbyte/s
+   * - One bank
+     - 256 buckets of two 32-bit sums, 2048 bytes, 2052 with the header
+
+A stream frame takes 2052 x 15.01 ns = 30.8 us, which is 12.0 turns, so the stream keeps up from N = 4 (16 turns) on. An SPI burst read of a bank takes (2 + 2 + 2048) bytes x 8 x 50 ns = 0.82 ms, about 321 turns, so SPI alone needs N = 9 (512 turns) or more.
+
+Units
+-----
+
+The core takes one bucket per cycle whenever the FIFO holds one. A valid bit and the bucket's tags (index, marker, bank, first turn, accumulate) travel with every bucket, so the pipeline needs no global schedule and a gap in the input costs nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Clock region
+     - Function
+   * - ``rx_capture``
+     - dco
+     - Registers ``dig_data`` and ``dig_mark`` at the pads on the dco rise.
+   * - ``rx_fifo``
+     - dco, always-on
+     - Dual-clock FIFO of 8 words of 21 bits with Gray pointers and an overflow toggle.
+   * - ``run_control``
+     - always-on
+     - Bucket and turn counters, marker check, alignment, run state, bucket tags, regional gate enables, bank swap, buckets in flight per bank.
+   * - ``deconv``
+     - front end
+     - Window of buckets and ``2 x TAPS`` Booth products for the two deconvolved samples of each bucket.
+   * - ``snapshot``
+     - front end
+     - Writes one turn of raw words into ``u_snap`` after the host arms it.
+   * - ``correlator``
+     - correlator
+     - Window of deconvolved samples, template read from ``u_tpl``, twelve Booth products for three lags.
+   * - ``peak_fit``, ``divider``
+     - correlator
+     - Parabolic fit with a 17-bit pipelined divider, peak amplitude, baseline and gain from ``u_gbl``.
+   * - ``accumulator``
+     - accumulators
+     - Read-modify-write of the sums in the four bank macros, bank select copies, drain and host read ports.
+   * - ``spi_slave``
+     - sclk
+     - Mode 0 frame logic, holding registers and the toggle handshake.
+   * - ``host_bridge``, ``regfile``
+     - control
+     - Register file and memory access for SPI, with the request synchronizer on the always-on branch.
+   * - ``stream_tx``
+     - control, ``str_launch``
+     - Drain engine, the ``str_launch`` divider, stream output registers.
+   * - ``booth_mul``, ``compressor_4to2``
+     - front end, correlator
+     - Radix-4 Booth recoding, partial products reduced by 4:2 compressors to two rows, as in the Booth multiplier reference (sections 2.1 and 2.2).
+
+Memories, clock gates, clock muxes and synchronizers sit behind the wrappers ``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+
+``TAPS`` is the sizing parameter: even, 4 to 10, planned 6. It changes only the width of the deconvolution, never the rate. Its value is set from the synthesized cell count against the planned 31,000 cells (see Size below).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_tpl``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.5 x 118.8
+     - templates, read for every bucket
+   * - ``u_gbl``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.5 x 118.8
+     - gain and baseline, read for every bucket
+   * - ``u_acc_ph0``, ``u_acc_ph1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - phase sums of bank 0 and 1
+   * - ``u_acc_ch0``, ``u_acc_ch1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - charge sums of bank 0 and 1
+   * - ``u_snap``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.6 x 118.8
+     - one turn of raw words
+
+The macros take 576,000 um2. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST inputs are tied off, and the bit masks and unused data inputs are constants. Read data leaves a macro 5.26 to 5.40 ns after its clock at the slow corner, so each output is registered in a read register next to the macro pins and used one cycle later:
+
+.. code-block:: text
+
+   7.505 ns  - 5.40 (clock to data) - 0.27 (5% derate) - 0.25 (uncertainty)
+             - 0.15 (register setup) - 0.60 (worst skew inside the window)  =  0.83 ns for the wire
+
+That margin holds for about 50 um of wire, which is why every read register sits within 50 um of its macro's pins. The inputs need up to 1.2 ns of hold at the slow corner. Delay cells on the inputs that toggle meet it, so the macro clocks stay inside the 0.6 ns skew window.
+
+In the accumulator, a bucket reads its bank on port A in cycle k, the read register holds the sum in cycle k+1, and the adder output is written on port B at the end of cycle k+2. Successive buckets have different indices, and the same index comes back only 256 buckets later, so no bypass is needed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``core``
+     - ``core_clk``
+     - 7.505 ns
+     - everything behind the FIFO
+   * - ``dco``
+     - ``dig_dco``
+     - 10.007 ns
+     - capture registers, FIFO write side
+   * - ``str_launch``
+     - divider register, core/2
+     - 15.01 ns
+     - stream data and frame registers, and the ``str_clk`` register on its fall
+   * - ``sout``
+     - ``str_clk``, forwarded
+     - 30.02 ns
+     - none inside; the board captures on it
+   * - ``sclk``
+     - ``spi_sclk``
+     - 50 ns
+     - SPI frame logic
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - every register, in scan shift only
+
+All clocks are asynchronous to each other except ``str_launch`` and ``sout``, which are derived from ``core``. Crossings use the FIFO, two-flop synchronizers and a toggle handshake with quasi-static holding registers. Each is bounded with ``set_max_delay`` of at most 7.5 ns.
+
+The stream eye follows from the divider. The data registers load on the ``str_launch`` rise and the ``str_clk`` register toggles on its fall, 7.505 ns later. Both paths are one register and one ``sg13g2_IOPadOut16mA``, so the board sees each ``str_clk`` edge in the middle of a 15.01 ns byte:
+
+.. code-block:: text
+
+   setup and hold margin = 15.01 / 2 - 5.5 = 2.0 ns, less the mismatch of the two paths
+
+The mismatch budget is 1.0 ns at each corner, which leaves 1.0 ns on each side.
+
+Core trunk
+----------
+
+The core trunk is planned by script, not left to the tree builder. It runs from the ``core_clk`` pad in the middle of the south edge through the test clock mux, north to the clock hub at the die centre. The hub holds five gates in a row: the four regional gates (``sg13g2_slgcp_1``) for the front end, correlator, accumulators and control, and an always-enabled gate of the same cell for the ungated branch. The matched cell keeps all five arrivals together. The ungated branch clocks the FIFO read side and marker check in the west strip, the run-control group beside the hub, and the SPI request synchronizers in the east strip. Each region's macros hang on their own buffer after the region's gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at the slow corner
+   * - pad and test clock mux
+     - 0.8 ns
+   * - trunk, south pad to hub
+     - 0.7 ns
+   * - regional gate
+     - 0.3 ns
+   * - regional tree to registers and macro clock pins
+     - 1.5 ns
+   * - insertion, total
+     - 3.3 ns (target 3.5 ns)
+   * - skew over every core sink
+     - 0.6 ns
+   * - arrival spread at the five gates
+     - 0.15 ns
+
+The gate enables leave run-control registers at full insertion (3.3 ns) and must reach the gate latches before the gates' own clock rises one cycle later, at 0.8 + 0.7 = 1.5 ns of insertion:
+
+.. code-block:: text
+
+   7.505 + 1.5 - 3.3 - 0.45 (clock to Q) - 1.0 (wire from the run-control group) - 0.25 - 0.1  =  3.9 ns of slack
+
+The run-control group therefore sits beside the hub.
+
+The ``dco`` tree is a spine along the west edge from ``dig_dco``, which sits in the middle of the digitizer pads. It is built to 0.25 ns either side of the mean arrival at the capture registers, which meets both the 0.5 ns capture skew and the sign-off rule of 300 ps from the mean. With the input window of 2.0 to 5.5 ns after the dco rise, the capture registers have 4.5 ns of setup window less the pad and wire delay, and hold needs the dco insertion to stay below the earliest data arrival, 2.0 ns plus the input pad delay. The insertion budget is therefore 0.8 to 2.0 ns.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere. Its release is synchronized by ``reset_sync`` in the core, dco and ``str_launch`` domains. The SPI frame logic is reset while ``spi_cs_n`` is high or ``rst_n`` is low, and a reset latch (``sg13g2_dlhrq_1``) keeps it blocked after ``rst_n`` until ``spi_cs_n`` has been high, so a frame cut by ``rst_n`` is ignored to its end. ``test_mode`` holds every reset released in scan shift. The FIFO pointers are reset only by ``rst_n``, on both sides at once. The pipeline reset and the receiver reset are register bits, described in the interface document.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - core, dco, ``str_launch``, sout, sclk
+   * - ``shift``
+     - 1
+     - 1
+     - tck on every register, through a mux at each domain's root
+
+Scan flops (``sg13g2_sdfrbpq_1``) replace the plain flops after the floorplan, and three chains are stitched by placement after global placement. Chains 0 and 1 hold the core domain. Chain 2 holds the dco and sclk domains with a lockup latch between them. No chain ends on a synchronizer's first stage. ``scan_out`` passes an AND gate with ``test_mode``, so it stays low in ``func``.
+
+Pads
+----
+
+A pad is 80 x 180 um and a corner 180 x 180 um. Twenty slots on a side need 20 x 80 + 2 x 180 = 1,960 um of die edge, so the die is pad-limited near 1,980 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Slots used
+   * - West
+     - ``dig_dco``, 15 of ``dig_data`` (16)
+     - VDD, VSS, IOVDD, IOVSS beside the keep-out (4)
+     - 20
+   * - North
+     - 5 of ``dig_data``, ``dig_mark``, ``rst_n``, ``tck``, ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]`` (16)
+     - VDD, VSS (2)
+     - 18 of 20
+   * - East
+     - ``str_clk``, ``str_data[7:0]``, ``str_frame``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso`` (14)
+     - 2 IOVDD, 2 IOVSS (4)
+     - 18 of 20
+   * - South
+     - ``core_clk`` (1)
+     - VDD and VSS either side, IOVDD, IOVSS
+     - as the grid needs
+
+The four west slots beside the keep-out take supply pads, so no digitizer signal reaches around it, and ``dig_dco`` sits in the middle of the 22 digitizer pads.
+
+Floorplan
+---------
+
+The data flows from west to east and the floorplan follows it. The core is square and sized for 52% starting utilization, counting the synthesized cells with scan flops and the macros over the core area less the keep-out:
+
+.. code-block:: text
+
+   core side = sqrt((cell area + 576,000 um2) / 0.52 + 300 x 300 um2)
+
+The flow computes it from the synthesized netlist. The die is the larger of the core plus the pad ring and the pad-limited 1,980 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Contents
+   * - South-west corner
+     - 300 x 300 um keep-out for the process and temperature monitor and its clamp: no cells and no signal wires
+   * - West strip and north-west corner
+     - capture registers behind their pads, dco spine, FIFO beside ``dig_dco``
+   * - West centre
+     - front end, with ``u_snap`` on the south edge, pins facing north
+   * - Centre
+     - clock hub with the five gates and the run-control group, correlator
+   * - North-east
+     - the four accumulator macros in two facing pairs, each pair around a channel with its adders and read registers
+   * - South-east
+     - ``u_tpl`` and ``u_gbl`` as a facing pair around their read registers, peak fit and divider between them and the accumulators
+   * - East strip, 100 um
+     - SPI, stream output registers and the ``str_launch`` divider beside their pads, register file, drain engine
+
+Macros are never turned by 90 degrees, and their pins face the logic that they serve. Channels between macros are at least 40 um wide.
+
+Power
+-----
+
+Metal1 carries the rails. Metal5 straps run over every macro to reach its Metal4 supply pins. TopMetal1 carries vertical straps and TopMetal2 horizontal straps and the core ring, fed only from the VDD and VSS pads. Signals use Metal1 to TopMetal1, and TopMetal2 carries power alone. The static drop is at most 2.5% on each rail. The chip is one level, so the whole limit belongs to it.
+
+Idle power is the standard-cell power with the front end, correlator and accumulators gated and no beam, on the sustained workload's activity. It must be at most 15% of full load. In idle only the dco domain, the always-on branch and the control region when the host calls are clocked.
+
+Timing
+------
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV, 0.25 ns of setup and 50 ps of hold uncertainty. The port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge at the pad
+     - SDC
+   * - ``dig_data``, ``dig_mark``
+     - dco rise
+     - input delay 2.0 min, 5.5 max
+   * - ``spi_mosi``, ``spi_cs_n``
+     - sclk rise
+     - input delay 10 min, 30 max
+   * - ``spi_miso``
+     - sclk rise, launched on the fall
+     - output delay 0 min, 10 max
+   * - ``str_data``, ``str_frame``
+     - both edges of ``sout`` at ``str_clk``
+     - output delay -5.5 min, 5.5 max
+   * - ``scan_in``
+     - tck rise, shift
+     - input delay 5 min, 15 max
+   * - ``scan_out``
+     - tck rise, shift
+     - output delay 0 min, 15 max
+
+Every output drives 10 pF. ``spi_miso`` is launched on the sclk fall, 25 ns before the next rise, so 15 ns remain for the pad, the sclk tree, the register and the output pad.
+
+Size
+----
+
+The planned size is 31,000 cells with ``TAPS`` = 6, including about 700 delay cells for the macro input hold. The cell count for each value of ``TAPS`` is recorded in runs/.
+
+Known hazards
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Answer
+   * - Booth arrays and divider tight at 7.5 ns
+     - Pipeline cuts are fixed in the RTL from the first placed timing
+   * - SRAM read data 5.4 ns after the clock
+     - Read registers at the pins, macro clocks inside the 0.6 ns window
+   * - SRAM input hold up to 1.2 ns at slow
+     - Delay cells on the toggling inputs, constant masks
+   * - All seven macros load the trunk
+     - Each region's macros on one buffer after its gate, gate arrivals balanced at the hub
+   * - Idle must still see markers
+     - FIFO read side, run control and SPI synchronizers on the ungated branch
+   * - Enables from full-insertion registers to gates one level up
+     - Run-control group beside the hub, single-cycle path with 3.9 ns of slack
+   * - Bank swap at four macros in one cycle
+     - Bank select copy beside each macro pair, loaded from one wrap strobe, bank tags on every bucket
+   * - Keep-out beside the digitizer pads
+     - Supply pads beside the keep-out, ``dig_dco`` in the middle of its group
