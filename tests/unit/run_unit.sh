@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Multiplier and deconvolution unit tests
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit}
+seed=${SEED:-1}
+verilator=${VERILATOR:-verilator}
+
+# Take the simulator command from the environment or the tool include
+if [ -z "${SIM:-}" ] && [ -f "$root/tools/tools.mk" ]; then
+  SIM=$(printf 'include %s\nprint-sim:\n\t@echo $(SIM)\n' "$root/tools/tools.mk" | make -s -f - print-sim)
+fi
+if [ -z "${SIM:-}" ]; then
+  echo "run_unit: set SIM to the simulator command" >&2
+  exit 2
+fi
+
+rtl="$root/rtl/bbm_pkg.sv $root/rtl/compressor_4to2.sv $root/rtl/booth_mul.sv $root/rtl/deconv.sv"
+mkdir -p "$build"
+failed=0
+
+# Run one bench in both simulators
+run_bench() {
+  local bench=$1
+  local name=$2
+  shift 2
+  echo "run_unit: $name in the simulator"
+  if ! $SIM $rtl "$root/tests/unit/$bench.sv" --top "$bench" --seed "$seed" "$@" > "$build/$name.sim.log" 2>&1; then
+    echo "run_unit: $name FAILED in the simulator, see $build/$name.sim.log"
+    failed=1
+  fi
+  tail -n 1 "$build/$name.sim.log"
+
+  echo "run_unit: $name in Verilator"
+  local parameters=()
+  for word in "$@"; do
+    case $word in
+      -G) ;;
+      *) parameters+=("-G$word") ;;
+    esac
+  done
+  if ! "$verilator" --binary --timing -j 4 --top-module "$bench" "${parameters[@]}" \
+      -Mdir "$build/$name.obj" -o "$name" $rtl "$root/tests/unit/$bench.sv" > "$build/$name.build.log" 2>&1; then
+    echo "run_unit: $name FAILED to build in Verilator, see $build/$name.build.log"
+    failed=1
+    return
+  fi
+  if ! "$build/$name.obj/$name" +verilator+seed+"$seed" > "$build/$name.vl.log" 2>&1; then
+    echo "run_unit: $name FAILED in Verilator, see $build/$name.vl.log"
+    failed=1
+  fi
+  grep -E "PASSED|FAILED" "$build/$name.vl.log" || tail -n 3 "$build/$name.vl.log"
+}
+
+run_bench booth_mul_tb booth_mul
+for taps in 4 6 10; do
+  run_bench deconv_tb "deconv_taps$taps" -G "TAPS=$taps"
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "run_unit: FAILED"
+  exit 1
+fi
+echo "run_unit: all passed"
