@@ -92,3 +92,8 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - high
      - A reset latch keeps the frame logic blocked after ``rst_n`` until the next ``spi_cs_n`` fall.
      - ``reset_sclk``
+   * - 17
+     - With the neighbors' deconvolved samples in the correlation window, a uniform fill gives c_{-1} = c_{+1} for every arrival phase, because the lags -1 and +1 lie exactly one bucket apart, so the fit cannot see a common phase shift.
+     - high
+     - The correlation sees only the bucket's own two deconvolved samples, and taps that fall on a neighbor see 0. The deconvolution has already removed the neighbors' smear.
+     - Model tests (uniform fill with a shifted pulse); ``workload`` (phase follows the generated arrival phase)

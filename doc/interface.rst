@@ -129,11 +129,14 @@ Deconvolution, with ``TAPS`` taps (6 in this design) and the 12-bit signed coeff
    acc_k  = sum over j = 0 .. TAPS-1 of COEF[k][j] * x[2b - TAPS/2 + 1 + j]      (k = 0, 1)
    z[2b+k] = (acc_k + 512) >> 10                                                (16-bit signed)
 
-Correlation with the four 12-bit signed template taps ``T[b][i]`` of bucket b, at the lags L = -1, 0 and +1:
+Correlation with the four 12-bit signed template taps ``T[b][i]`` of bucket b, at the lags L = -1, 0 and +1. The deconvolution has already removed the neighbors' smear, so the correlation sees only the bucket's own two samples, and a tap that falls on a neighbor's sample sees 0:
 
 .. code-block:: text
 
-   c_L = (sum over i = 0 .. 3 of T[b][i] * z[2b - 1 + L + i]) >> 6              (24-bit signed)
+   w[n] = z[n] for n = 2b and n = 2b+1, else 0
+   c_L  = (sum over i = 0 .. 3 of T[b][i] * w[2b - 1 + L + i]) >> 6             (24-bit signed)
+
+Written out, c_{-1} = (T2 z[2b] + T3 z[2b+1]) >> 6, c_0 = (T1 z[2b] + T2 z[2b+1]) >> 6 and c_{+1} = (T0 z[2b] + T1 z[2b+1]) >> 6. With neighbors in the window, a uniform fill would give c_{-1} = c_{+1} for every arrival phase, because the lags -1 and +1 lie exactly one bucket apart.
 
 Parabolic fit:
 
