@@ -1,0 +1,34 @@
+# Tool commands of the Kloof-BBM flow
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH := gatesyn
+
+# Place and route
+PNR := laypnr -no_init -no_splash -threads $(THREADS)
+
+# Simulation
+SIM := poppy sim
+
+# Equivalence
+EQUIV := eqcheck
+
+# Pictures of a layout
+VIEW := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Kit views at the slow corner
+# The first Liberty file sets the units and the memories come last.
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+            $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+            $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
