@@ -1,0 +1,130 @@
+# Kloof-BBM build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := bbm_chip
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/func.sdc
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Files in flow/ other than the stage scripts and the picture are shared by every stage
+STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+EQUIV_DIR := $(BUILD)/equiv
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+PLACE_DB := $(PLACE_DIR)/place.odb
+
+.PHONY: all synth floorplan place picture equiv equiv-synth equiv-place early early-synth \
+        check-floorplan bench model signoff clean FORCE
+
+all: place
+
+# Run a stage unless the content of its inputs and its command match the stamp of its last run
+# $(1) stage folder, $(2) input files, $(3) outputs, $(4) command
+define stage
+	@mkdir -p $(1)
+	@hash=$$( { echo '$(4)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(1)/inputs.sha256 2>/dev/null)" ] && ls $(3) > /dev/null 2>&1; then \
+	  echo "$(patsubst $(BUILD)/%,%,$(1)): inputs unchanged, kept"; \
+	else \
+	  rm -f $(1)/inputs.sha256; \
+	  echo "$(patsubst $(BUILD)/%,%,$(1)): running, log in $(1)/log.txt"; \
+	  start=$$SECONDS; \
+	  ( $(4) ) 2>&1 | tee $(1)/log.txt && \
+	  echo "$$hash" > $(1)/inputs.sha256 && \
+	  echo "$(patsubst $(BUILD)/%,%,$(1)): done in $$((SECONDS - start)) s"; \
+	fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_RUN := printf "%s\n" $(RTL) > $(SYNTH_DIR)/rtl.f && \
+  env BBM_TOP=$(TOP) BBM_OUT=$(SYNTH_DIR) BBM_FILES=$(SYNTH_DIR)/rtl.f BBM_SDC=$(FUNC_SDC) \
+  BBM_THREADS=$(THREADS) BBM_LIBS="$(SLOW_LIBS)" BBM_LEFS="$(KIT_LEFS)" $(SYNTH) tools/synth.tcl
+
+synth: $(NETLIST)
+
+$(NETLIST): FORCE
+	$(call stage,$(SYNTH_DIR),$(SYNTH_INPUTS),$(NETLIST),$(SYNTH_RUN))
+
+# Floorplan
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_SHARED) tools/tools.mk
+FLOORPLAN_RUN := env BBM_NETLIST=$(NETLIST) BBM_SDC=$(FUNC_SDC) BBM_IN= BBM_OUT=$(FLOORPLAN_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/floorplan.tcl
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(NETLIST) FORCE
+	$(call stage,$(FLOORPLAN_DIR),$(FLOORPLAN_INPUTS),$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/floorplan.def,$(FLOORPLAN_RUN))
+
+# Placement
+PLACE_INPUTS := $(FLOORPLAN_DB) $(NETLIST) $(FUNC_SDC) flow/place.tcl $(FLOW_SHARED) tools/tools.mk
+PLACE_RUN := env BBM_NETLIST=$(NETLIST) BBM_SDC=$(FUNC_SDC) BBM_IN=$(FLOORPLAN_DB) BBM_OUT=$(PLACE_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/place.tcl
+
+place: $(PLACE_DB)
+
+$(PLACE_DB): $(FLOORPLAN_DB) FORCE
+	$(call stage,$(PLACE_DIR),$(PLACE_INPUTS),$(PLACE_DB) $(PLACE_DIR)/place.def,$(PLACE_RUN))
+
+# Picture of the placed die
+picture: $(PLACE_DB)
+	env BBM_DEF=$(PLACE_DIR)/place.def BBM_PICTURE=$(PLACE_DIR)/place.png $(VIEW) flow/picture.tcl
+
+# Equivalence with the RTL
+EQUIV_ENV := env TOP=$(TOP) RTL="$(RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV)
+EQUIV_INPUTS := design.json $(RTL) tools/equiv.sh tools/tools.mk
+
+equiv: equiv-synth equiv-place
+
+EQUIV_SYNTH_RUN := $(EQUIV_ENV) tools/equiv.sh $(NETLIST) $(EQUIV_DIR)/synth $(SYNTH_DIR)/stages
+
+equiv-synth: $(NETLIST)
+	$(call stage,$(EQUIV_DIR)/synth,$(EQUIV_INPUTS) $(NETLIST),$(EQUIV_DIR)/synth/result.txt,$(EQUIV_SYNTH_RUN))
+
+# The placed netlist is written from the database, with scan and repair buffers in it
+PLACED_NETLIST := $(EQUIV_DIR)/place/placed.v
+WRITE_PLACED := echo "read_db $(PLACE_DB)" > $(EQUIV_DIR)/place/write.tcl && \
+  echo "write_verilog $(PLACED_NETLIST)" >> $(EQUIV_DIR)/place/write.tcl && \
+  $(PNR) -exit $(EQUIV_DIR)/place/write.tcl
+EQUIV_PLACE_RUN := $(WRITE_PLACED) && $(EQUIV_ENV) tools/equiv.sh $(PLACED_NETLIST) $(EQUIV_DIR)/place $(SYNTH_DIR)/stages
+
+equiv-place: $(PLACE_DB)
+	$(call stage,$(EQUIV_DIR)/place,$(EQUIV_INPUTS) $(PLACE_DB),$(EQUIV_DIR)/place/result.txt,$(EQUIV_PLACE_RUN))
+
+# Constraint checks before routing
+early: $(PLACE_DB)
+	signoff run $(CONFIG) --early $(PLACE_DIR)/place.def
+
+early-synth: $(NETLIST)
+	signoff run $(CONFIG) --early $(NETLIST)
+
+check-floorplan: $(FLOORPLAN_DB)
+	signoff run $(CONFIG) --early $(FLOORPLAN_DIR)/floorplan.def
+
+# Bench and model
+bench:
+	signoff run $(CONFIG) --only design,bench
+
+model:
+	python3 -m pytest -q tests/test_model.py
+
+# Whole sign-off
+signoff:
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+
+FORCE:

@@ -1,0 +1,101 @@
+# Kloof-BBM functional mode
+
+# Mode straps
+# test_mode is a board strap, low in functional use. It selects the functional clock at every
+# test clock mux and keeps every reset synchronizer in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is tied low in functional use, so the regional clock gates follow their enables alone.
+set_case_analysis 0 [get_ports scan_en]
+
+# With scan_en low the scan inputs reach no register, so they are held here instead of timed.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Clocks at the pads
+create_clock -name core -period 7.505 [get_ports core_clk]
+create_clock -name dco -period 10.007 [get_ports dig_dco]
+create_clock -name sclk -period 50.0 [get_ports spi_sclk]
+
+# Stream launch clock
+# The core/2 divider register reaches the stream registers through its own test clock mux. The
+# divided clock is created on that mux's output, because the tree builder fails on a generated
+# clock placed on the divider's own output.
+set launch_pin [get_pins *u_launch_clock_mux?u_cell/X]
+create_generated_clock -name str_launch -source [get_ports core_clk] -master_clock core \
+  -divide_by 2 $launch_pin
+
+# Forwarded stream clock
+# str_clk toggles on every falling edge of str_launch, so it is a clock of half that rate whose
+# edges lie midway between two byte launches.
+create_generated_clock -name sout -source $launch_pin -master_clock str_launch \
+  -edges {2 4 6} [get_ports str_clk]
+
+# Margins
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Digitizer bus, against dig_dco at its pad
+set digitizer [get_ports {dig_data[*] dig_mark}]
+set_input_delay -clock dco -min 2.0 $digitizer
+set_input_delay -clock dco -max 5.5 $digitizer
+
+# SPI, against the spi_sclk rise at its pad
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock sclk -min 10.0 $spi_inputs
+set_input_delay -clock sclk -max 30.0 $spi_inputs
+
+# spi_cs_n falls at least 20 ns before the first sclk rise, so the release of the frame reset
+# reaches the falling-edge miso register one sclk cycle after the edge the timer assumes. Hold
+# and removal stay on the first edge.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
+
+# spi_miso is launched on the fall and is due at the host before the next rise.
+set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
+set_output_delay -clock sclk -max 10.0 [get_ports spi_miso]
+
+# Result stream, against both edges of str_clk at its pad
+set stream [get_ports {str_data[*] str_frame}]
+set_output_delay -clock sout -min -5.5 $stream
+set_output_delay -clock sout -max 5.5 $stream
+set_output_delay -clock sout -clock_fall -min -5.5 -add_delay $stream
+set_output_delay -clock sout -clock_fall -max 5.5 -add_delay $stream
+
+# Chip reset
+# rst_n asserts asynchronously and has no clock of its own. The core, dco and launch domains release
+# it through synchronizers, and the SPI registers that take it directly hold still until the next
+# frame. Its delay is bounded and its hold check dropped.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Core to digitizer domain
+# The receiver reset level and the FIFO read pointer in Gray code cross into dco through two-flop
+# synchronizers. Their delay is bounded to below the shorter period and hold is not checked.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks dco]
+set_false_path -hold -from [get_clocks core] -to [get_clocks dco]
+
+# Digitizer to core domain
+# The FIFO write pointer in Gray code and the overflow toggle cross through two-flop synchronizers,
+# and the FIFO words are read only once that pointer shows them written. Bounded as above.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks dco] -to [get_clocks core]
+set_false_path -hold -from [get_clocks dco] -to [get_clocks core]
+
+# SPI to core domain
+# The request and late toggles cross through two-flop synchronizers, and the request fields beside
+# them hold still until the core has answered. Bounded to the core period and hold is not checked.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks core]
+set_false_path -hold -from [get_clocks sclk] -to [get_clocks core]
+
+# Core to SPI domain
+# The answer toggle crosses through a two-flop synchronizer, and the response word holds still
+# until the next request. Bounded as above.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks sclk]
+set_false_path -hold -from [get_clocks core] -to [get_clocks sclk]
