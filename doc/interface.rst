@@ -113,7 +113,7 @@ Clock and timing at the pins
      - change 5 ns to 15 ns after the edge
    * - ``scan_out``
      - ``tck`` rise
-     - valid within 15 ns of the edge
+     - valid from 15 ns before the next rise, so within 25 ns of the edge
 
 The digitizer, SPI, core and scan clocks are asynchronous to each other. ``str_clk`` is derived from ``core_clk``.
 
@@ -165,7 +165,7 @@ The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap,
 
 Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. A marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker.
 
-Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap.
+Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +191,43 @@ Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap.
      - at the period end after ``RUN`` was cleared
      - processed, not accumulated (empties the pipeline)
 
+State changes at a wrap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``RUN`` = 1 at the wrap
+     - ``RUN`` = 0 at the wrap
+     - Loss of alignment
+   * - ``IDLE``
+     - ``FILL``
+     - ``IDLE``
+     - stays ``IDLE``
+   * - ``FILL``
+     - ``ACCUMULATE``, period starts
+     - ``IDLE``
+     - ``FILL`` again at the realigning marker if ``RUN`` is set there, else ``IDLE``
+   * - ``ACCUMULATE``, not at a period end
+     - ``ACCUMULATE``
+     - ``ACCUMULATE``
+     - ``BROKEN`` sets, then ``FILL`` at the realigning marker if ``RUN`` is set there, else ``IDLE``
+   * - ``ACCUMULATE``, at a period end
+     - ``ACCUMULATE``, swap, next period starts
+     - ``EMPTY``, swap
+     - as above
+   * - ``EMPTY``
+     - ``IDLE``
+     - ``IDLE``
+     - ``IDLE``
+
 A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at the wrap that starts the period (values above 12 count as 12). Its first turn writes each bucket's value in place of adding to it. At the wrap that ends a period, the bucket at the wrap already belongs to the new period: it takes the new bank, the first-turn tag and the new state. In the following core cycle, ownership of the two banks flips at all four accumulator memories. A run that is stopped always ends at a period end, so the last period is complete.
 
 Each bucket carries its bank and tags through the pipeline. A bucket of the old bank that is still in the pipeline at the swap is written into the old bank. Reads of the idle bank, by the stream or by SPI, wait until the last bucket of the old bank has been written, which takes about 45 core cycles after the swap.
 
 If the chip loses alignment during ``ACCUMULATE``, the period in progress is broken: the sticky ``BROKEN`` flag sets, the run goes to ``FILL`` at the realigning marker, and the period then starts again in the same bank from its first turn.
 
-Drain and overrun. At each swap the idle bank is due for draining. With ``CONTROL.STREAM_EN`` set, the chip sends it on the stream. Otherwise you read it over SPI and then write ``COMMAND.DRAIN_ACK``. If a bank is still due at the next swap, the sticky ``OVERRUN`` flag sets and a stream frame in progress ends at once (``str_frame`` falls after the current byte). The stream needs N of 4 or more, and SPI alone needs N of 9 or more.
+Drain and overrun. At each swap the idle bank is due for draining. With ``CONTROL.STREAM_EN`` set, the chip sends it on the stream. Otherwise you read it over SPI and then write ``COMMAND.DRAIN_ACK`` with bit 2 set to ``STATUS.IDLE_BANK``. An acknowledge for the other bank is ignored, so a late acknowledge cannot clear a bank that has not been read. If a bank is still due at the next swap, the sticky ``OVERRUN`` flag sets and a stream frame in progress ends at once (``str_frame`` falls after the current byte). The stream needs N of 4 or more, and SPI alone needs N of 9 or more.
 
 SPI
 ---
@@ -307,7 +337,7 @@ Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`
    * - 0x01
      - ``CONTROL``
      - RW
-     - bit 0 ``RUN``, bit 1 ``STREAM_EN``, bits 5:2 ``N``, bits 9:6 ``REGION_ON`` (front end, correlator, accumulators, control), bit 16 ``PIPE_RESET``, bit 17 ``RX_RESET``. Reset 0.
+     - bit 0 ``RUN``, bit 1 ``STREAM_EN``, bits 5:2 ``N``, bits 9:6 ``REGION_ON``, bit 16 ``PIPE_RESET``, bit 17 ``RX_RESET``. Reset 0.
    * - 0x02
      - ``STATUS``
      - R, W1C
@@ -315,7 +345,7 @@ Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`
    * - 0x03
      - ``COMMAND``
      - W
-     - bit 0 ``SNAP_ARM``, bit 1 ``DRAIN_ACK``. Reads 0.
+     - bit 0 ``SNAP_ARM``, bit 1 ``DRAIN_ACK``, bit 2 the bank that ``DRAIN_ACK`` acknowledges. Reads 0.
    * - 0x04
      - ``TURNS``
      - R
@@ -334,6 +364,8 @@ Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`
      - bits 11:0, ``COEF[1][j]``, j < ``TAPS``. Reset 1024 for j = TAPS/2, else 0.
 
 The reset coefficients pass the samples through unchanged. Reads of a coefficient give it sign-extended to 32 bits.
+
+``REGION_ON`` forces a region's clock on, for debugging: bit 6 the front end, bit 7 the correlator, bit 8 the accumulators, bit 9 the control region. With these bits at 0 the chip gates each region by itself. A region is clocked while the run state uses it, while buckets of its own are in flight, while the host or the stream needs its memories, and while a pipeline reset is active. The front end and correlator are used in ``FILL``, ``ACCUMULATE`` and ``EMPTY``, the accumulators in ``ACCUMULATE`` and ``EMPTY``. The control region is clocked whenever the run state is not ``IDLE``, a bank is due, ``STREAM_EN`` is set or the host calls. The status flags sit on the ungated branch, so no event is lost while a region is gated.
 
 ``STATUS``. Writing 1 to a sticky bit clears it.
 
@@ -398,7 +430,7 @@ The stream sends each bank that is due while ``STREAM_EN`` is set, as one frame 
    * - 0
      - 0xB5
    * - 1
-     - bit 7 bank, bit 6 period broken, bit 5 marker error in the period, bit 4 ``OVERRUN`` before this frame, bits 3:0 N
+     - bit 7 bank, bit 6 the period was restarted after a loss of alignment, bit 5 a marker error from the period's first wrap to its last turn, bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
    * - 2, 3
      - ``TURNS`` at the period's first turn, high byte first
    * - 4 + 8b to 11 + 8b
@@ -423,10 +455,10 @@ Resets
      - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. The core runs the FIFO empty, loses alignment and realigns on the first marker after the release.
    * - core
      - ``CONTROL.PIPE_RESET``
-     - Valid bits, tags, run state and drain state clear. Registers, coefficients, memory contents and the FIFO read pointer are kept. The FIFO stops being read, so it overflows. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS``, and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE`` and the chip realigns on the next marker.
+     - Valid bits, tags, run state, buckets in flight and drain state clear, ``DUE`` clears and a stream frame in progress ends after the current byte. ``IDLE_BANK`` is kept. A period in ``ACCUMULATE`` is lost and ``BROKEN`` sets. Registers, coefficients, memory contents and the FIFO read pointer are kept. The FIFO stops being read, so it overflows. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS`` (in the low 32 bits of a wider word, the rest 0), and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE`` and the chip realigns on the next marker.
    * - sclk
      - ``spi_cs_n`` high
-     - The frame logic is held in reset. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``.
+     - The frame logic (bit counter, shift register and ``spi_miso``) is held in reset. The request toggle and the holding registers are reset by ``rst_n`` only, so ``spi_cs_n`` may rise 10 ns after the last sclk rise of a write. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``. Start the first frame at least 100 ns after ``rst_n`` rises, while the core sees ``spi_cs_n`` high.
 
 Where requests meet
 -------------------
@@ -455,3 +487,15 @@ Where requests meet
      - As in the reset table.
    * - Digitizer words during the receiver reset
      - Dropped at the pins.
+   * - A hardware event and a write of 1 to the same sticky ``STATUS`` bit in one cycle
+     - The bit stays set.
+   * - A ``CONTROL`` write in the cycle of a wrap
+     - The wrap samples either the old or the new value; the order is free.
+   * - Coefficient writes while buckets flow
+     - A bucket may use old and new coefficients mixed. Write them outside ``FILL``, ``ACCUMULATE`` and ``EMPTY`` for defined results.
+   * - A burst read of space 4 that spans a swap
+     - Words read after the swap come from the new idle bank. Read a bank within its own period.
+   * - ``STREAM_EN`` cleared during a frame
+     - The frame ends after the current byte and the bank stays due. It is sent again in full when ``STREAM_EN`` is set again.
+   * - ``STREAM_EN`` set while a bank is due
+     - The frame starts at once.

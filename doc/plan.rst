@@ -57,7 +57,7 @@ The core takes one bucket per cycle whenever the FIFO holds one. A valid bit and
      - Writes one turn of raw words into ``u_snap`` after the host arms it.
    * - ``correlator``
      - correlator
-     - Window of deconvolved samples, template read from ``u_tpl``, twelve Booth products for three lags.
+     - Template read from ``u_tpl`` and six Booth products of the bucket's own two samples for three lags.
    * - ``peak_fit``, ``divider``
      - correlator
      - Parabolic fit with a 17-bit pipelined divider, peak amplitude, baseline and gain from ``u_gbl``.
@@ -201,7 +201,7 @@ The gate enables leave run-control registers at full insertion (3.3 ns) and must
 
 The run-control group therefore sits beside the hub.
 
-The ``dco`` tree is a spine along the west edge from ``dig_dco``, which sits in the middle of the digitizer pads. It is built to 0.25 ns either side of the mean arrival at the capture registers, which meets both the 0.5 ns capture skew and the sign-off rule of 300 ps from the mean. With the input window of 2.0 to 5.5 ns after the dco rise, the capture registers have 4.5 ns of setup window less the pad and wire delay, and hold needs the dco insertion to stay below the earliest data arrival, 2.0 ns plus the input pad delay. The insertion budget is therefore 0.8 to 2.0 ns.
+The ``dco`` tree is a spine along the west edge from ``dig_dco``, which sits in the middle of the digitizer pads. It is built to 0.25 ns either side of the mean arrival at the capture registers, which meets both the 0.5 ns capture skew and the sign-off rule of 300 ps from the mean. With the input window of 2.0 to 5.5 ns after the dco rise, the capture registers have 4.5 ns of setup window less the pad and wire delay, and hold needs the dco insertion to stay below the earliest data arrival, 2.0 ns plus the input pad delay. At the slow corner the earliest data reach the capture flops about 2.14 ns after the edge, against 1.05 x insertion + 0.05 ns + the flop's hold, so the insertion budget is at most 1.8 ns.
 
 Resets
 ------

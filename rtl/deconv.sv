@@ -225,6 +225,8 @@ module deconv
     out_z1 <= 16'(signed'(g_output[1].total[ACC_W-1:SAMPLE_W]));
   end
 
-  assign busy = |slot_valid | release_valid | tree_valid | merge_valid | out_valid;
+  // Report the stages behind the window only
+  // Buckets left in the window at the end of a run carry no accumulate tag, and the window moves only with new buckets, so it need not hold the clock on.
+  assign busy = release_valid | tree_valid | merge_valid | out_valid;
 
 endmodule

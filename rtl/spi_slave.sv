@@ -1,5 +1,7 @@
 // SPI slave
 module spi_slave (
+  input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        sclk,
   input  logic        cs_n,
   input  logic        mosi,
@@ -60,8 +62,11 @@ module spi_slave (
 
   // Form the frame and holding resets
   spi_frame_block u_block (
+    .sclk(sclk),
+    .clk(clk),
+    .rst_n(core_rst_n),
     .cs_n(cs_n),
-    .rst_n(rst_n),
+    .test_mode(test_mode),
     .released(released)
   );
 

@@ -136,10 +136,10 @@ module deconv_tb;
         fail($sformatf("output due in cycle %0d missing", expected[0].cycle));
         void'(expected.pop_front());
       end
-      if (last_accept > last_flush && cycle > last_accept && busy !== 1'b1)
-        fail("busy low while the window holds a bucket");
-      if (last_accept <= last_flush && cycle > last_flush && busy !== 1'b0)
-        fail("busy high with nothing inside");
+      if (expected.size() != 0 && expected[0].cycle <= cycle + longint'(LATENCY) - 1 && busy !== 1'b1)
+        fail("busy low while a bucket is behind the window");
+      if (expected.size() == 0 && !out_valid && cycle > last_flush && busy !== 1'b0)
+        fail("busy high with nothing behind the window");
     end
   end
 
