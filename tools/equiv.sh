@@ -18,11 +18,32 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 rm -f "$work/result.txt"
 
+# Take the pads from their models in tools/pads
+# The pad Liberty marks every pad as a pad cell, which the checker keeps as a box, so a constant
+# on a port would stop at its pad. The checker refuses a model beside a Liberty cell of the same
+# name, so the library that holds the pads goes to the reference writer alone.
+pad_models=("$root"/tools/pads/*.v)
+cp "${pad_models[@]}" "$work/in/"
+model_list=()
+pad_cells=()
+for model in "${pad_models[@]}"; do
+  model_list+=("'in/$(basename "$model")'")
+  pad_cells+=("$(basename "$model" .v)")
+done
+
 lib_args=()
 lib_list=()
 for lib in $LIBS; do
   lib_args+=(--lib "$lib")
-  lib_list+=("'$lib'")
+  modelled=0
+  for cell in "${pad_cells[@]}"; do
+    if grep -Eq "^\s*cell\s*\(\s*\"?$cell\"?\s*\)" "$lib"; then
+      modelled=1
+    fi
+  done
+  if [ "$modelled" -eq 0 ]; then
+    lib_list+=("'$lib'")
+  fi
 done
 
 # Find scan in the netlist
@@ -32,22 +53,22 @@ if grep -q 'sg13g2_sdf' "$netlist"; then
 fi
 echo "equiv: $netlist against the RTL of $top (scan: $scan)"
 
-# Copy the netlist, without the scan outputs once the chains are stitched
-if [ "$scan" -eq 1 ]; then
-  python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# Copy the netlist, without bond pads and, once the chains are stitched, without the scan outputs
+# A bond pad's pin has no direction, so on a port net it would read as a second driver.
+python3 - "$netlist" "$work/in/net.v" "$scan" <<'EOF'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-head = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
-ports = ",".join(name for name in head.group(1).split(",") if name.strip() != "scan_out")
-text = text[:head.start(1)] + ports + text[head.end(1):]
-text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;", r"wire\1 scan_out;", text, count=1)
+text, bond_pads = re.subn(r"^\s*bondpad_\w+\s+\S+\s*\(.*?\);\n", "", text, flags=re.S | re.M)
+print(f"equiv: {bond_pads} bond pads left out of the netlist")
+if sys.argv[3] == "1":
+    head = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+    ports = ",".join(name for name in head.group(1).split(",") if name.strip() != "scan_out")
+    text = text[:head.start(1)] + ports + text[head.end(1):]
+    text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;", r"wire\1 scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 EOF
-else
-  cp "$netlist" "$work/in/net.v"
-fi
 
 # Write the reference
 # Every pad stays in the netlist, also those whose outputs nothing reads yet
@@ -71,22 +92,28 @@ echo "equiv: reference findings by kind"
 awk '{print $1}' "$work/in/findings.txt" | sort | uniq -c | sed 's/^/  /'
 grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop)\b' "$work/in/findings.txt" | sed 's/^/  /' || true
 
-# Drop the pad ring's corner and filler cells, which have no function and no Liberty view
-ignored=$( { grep -oE '^\s*sg13g2_(Corner|Filler[0-9]+)\b' "$work/in/net.v" || true; } | sort -u | tr -d ' ' | paste -sd, -)
+# Drop the cells of the ring that carry no signal
+# These are the corners, fillers and supply pads.
+ignored=$( { grep -oE '^\s*sg13g2_(Corner|Filler[0-9]+|IOPad(Vdd|Vss|IOVdd|IOVss))\b' "$work/in/net.v" || true; } \
+  | sort -u | tr -d ' ' | paste -sd, -)
 
 # Copy the synthesis stages as hints
 hint_line=""
 if [ -n "$hints" ] && [ -d "$hints" ]; then
   cp -r "$hints" "$work/in/stages"
+  for stage in "$work"/in/stages/*.v; do
+    cat "${pad_models[@]}" >> "$stage"
+  done
   hint_line="hints: ['in/stages']"
 fi
 
 # Write the job
 libs=$(IFS=,; echo "${lib_list[*]}")
+models=$(IFS=,; echo "${model_list[*]}")
 {
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "  - ['in/ref.v', $models, 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', $models, 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$libs]"
