@@ -84,7 +84,7 @@ picture: $(PLACE_DB)
 
 # Equivalence with the RTL
 EQUIV_ENV := env TOP=$(TOP) RTL="$(RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV)
-EQUIV_INPUTS := design.json $(RTL) tools/equiv.sh tools/tools.mk
+EQUIV_INPUTS := design.json $(RTL) tools/equiv.sh $(wildcard tools/pads/*.v) tools/tools.mk
 
 equiv: equiv-synth equiv-place
 
@@ -105,13 +105,21 @@ equiv-place: $(PLACE_DB)
 
 # Constraint checks before routing
 early: $(PLACE_DB)
-	signoff run $(CONFIG) --early $(PLACE_DIR)/place.def
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACE_DIR)/place.def --out $(BUILD)/early/place
 
 early-synth: $(NETLIST)
-	signoff run $(CONFIG) --early $(NETLIST)
+	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST) --out $(BUILD)/early/synth
 
-check-floorplan: $(FLOORPLAN_DB)
-	signoff run $(CONFIG) --early $(FLOORPLAN_DIR)/floorplan.def
+# Floorplan and scan checks of both layout stages
+# The hand-written bad floorplan must fail, or the checker has lost a check.
+check-floorplan: $(PLACE_DB)
+	python3 flow/check_floorplan.py $(FLOORPLAN_DIR)/floorplan.def
+	python3 flow/check_floorplan.py $(PLACE_DIR)/place.def
+	@if python3 flow/check_floorplan.py tests/cases/bad_floorplan.def > $(BUILD)/bad_floorplan.log; then \
+	  echo "check-floorplan: tests/cases/bad_floorplan.def passed, see $(BUILD)/bad_floorplan.log"; exit 1; \
+	else \
+	  echo "check-floorplan: tests/cases/bad_floorplan.def fails as it must ($$(grep -c ': FAIL' $(BUILD)/bad_floorplan.log) findings)"; \
+	fi
 
 # Bench and model
 bench:

@@ -99,3 +99,11 @@ set_false_path -hold -from [get_clocks sclk] -to [get_clocks core]
 # until the next request. Bounded as above.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks core] -to [get_clocks sclk]
+
+# SPI to digitizer domain, scan chain only
+# Chain 2 passes from the sclk flops through a lockup latch into the scan input of a dco flop. The
+# kit's scan flops check SCD against the clock whatever SCE holds, so the timer takes this hop for a
+# live path between two clocks and times it at their common period. With scan_en low its data never
+# reaches the dco flop. It is bounded like the other crossings, and hold is not checked.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks dco]
+set_false_path -hold -from [get_clocks sclk] -to [get_clocks dco]

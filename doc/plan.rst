@@ -232,7 +232,13 @@ Scan flops (``sg13g2_sdfrbpq_1``) replace the plain flops after the floorplan, a
 Pads
 ----
 
-A pad is 80 x 180 um and a corner 180 x 180 um. Twenty slots on a side need 20 x 80 + 2 x 180 = 1,960 um of die edge, so the die is pad-limited near 1,980 um.
+A pad is 80 x 180 um and a corner 180 x 180 um. Every signal and supply pad has a 70 x 70 um bond pad (``bondpad_70x70``) in front of its bond edge, and a 70 um allowance for the seal ring lies outside the bond pads, so the pad rows sit 140 um inside the die edge. A slot is 81 um, the pad and at least 1 um of I/O filler, and twenty slots on a side need
+
+.. code-block:: text
+
+   die side = 2 x (70 bond pad + 70 seal ring + 180 corner) + 20 x 81 slot  =  2,260 um
+
+A core side of about 1,512 um needs 1,512 + 2 x (140 + 180 + 35) = 2,222 um, so the die is pad-limited at 2,260 x 2,260 um. The bond pads hold every metal up to TopMetal2, and the ports are pinned on their TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +275,7 @@ The data flows from west to east and the floorplan follows it. The core is squar
 
    core side = sqrt((cell area + 576,000 um2) / 0.52 + 300 x 300 um2)
 
-The flow computes it from the synthesized netlist. The die is the larger of the core plus the pad ring and the pad-limited 1,980 um.
+The flow computes it from the synthesized netlist. The die is the larger of the core plus the pad ring, the bond pads, the seal ring allowance and a gap of at least 35 um to the core, and the pad-limited 2,260 um.
 
 .. list-table::
    :header-rows: 1

@@ -175,6 +175,7 @@ def read_def(path):
         "blockages": [],
         "nets": {},
         "special": {},
+        "special_connections": {},
     }
     for row in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, orient, count_x, count_y, step_x, step_y = row.groups()
@@ -253,6 +254,12 @@ def read_def(path):
 
     for words in def_statements(text, "SPECIALNETS") or []:
         name = words[0]
+        connections = []
+        index = 1
+        while index + 3 < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        layout["special_connections"][name] = connections
         layers = set()
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
@@ -389,29 +396,57 @@ class Checker:
                         break
 
     # Pads on their sides and in their slots
-    def pad_side(self, box):
+    def ring_offset(self):
+        return self.number("bond_pad_size") + self.number("seal_ring_allowance")
+
+    def ring_box(self):
         die = self.layout["die"]
+        offset = self.ring_offset()
+        return (die[0] + offset, die[1] + offset, die[2] - offset, die[3] - offset)
+
+    def pad_side(self, box):
+        ring = self.ring_box()
         depth = self.number("pad_depth")
         candidates = []
-        if box[0] <= die[0] + 1e-6 and box[2] <= die[0] + depth + 1e-6:
+        if abs(box[0] - ring[0]) < 1e-6 and box[2] <= ring[0] + depth + 1e-6:
             candidates.append("west")
-        if box[2] >= die[2] - 1e-6 and box[0] >= die[2] - depth - 1e-6:
+        if abs(box[2] - ring[2]) < 1e-6 and box[0] >= ring[2] - depth - 1e-6:
             candidates.append("east")
-        if box[1] <= die[1] + 1e-6 and box[3] <= die[1] + depth + 1e-6:
+        if abs(box[1] - ring[1]) < 1e-6 and box[3] <= ring[1] + depth + 1e-6:
             candidates.append("south")
-        if box[3] >= die[3] - 1e-6 and box[1] >= die[3] - depth - 1e-6:
+        if abs(box[3] - ring[3]) < 1e-6 and box[1] >= ring[3] - depth - 1e-6:
             candidates.append("north")
         return candidates[0] if len(candidates) == 1 else None
+
+    def bond_box(self, side, box):
+        """Where the bond pad of a pad belongs: centred on its bond edge, outside it."""
+        size = self.number("bond_pad_size")
+        if side in ("west", "east"):
+            y = (box[1] + box[3] - size) / 2
+            x = box[0] - size if side == "west" else box[2]
+            return (x, y, x + size, y + size)
+        x = (box[0] + box[2] - size) / 2
+        y = box[1] - size if side == "south" else box[3]
+        return (x, y, x + size, y + size)
 
     def check_pads(self):
         die = self.layout["die"]
         corner = self.number("corner_size")
+        offset = self.ring_offset()
         slots = int(self.number("slots_per_side"))
-        pitch = (die[2] - die[0] - 2 * corner) / slots
+        pitch = (die[2] - die[0] - 2 * (offset + corner)) / slots
         pad_width = self.number("pad_width")
-        progress(f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, {slots} slots a side at {pitch:.2f} um")
+        progress(f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, pad rows {offset:.0f} um inside its edge, "
+                 f"{slots} slots a side at {pitch:.2f} um")
+        if abs((die[2] - die[0]) - (die[3] - die[1])) > 1e-6:
+            self.fail(f"die is {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, not square")
         if pitch < pad_width + self.number("pad_gap_min") - 1e-6:
             self.fail(f"slot pitch {pitch:.2f} um leaves no room for a filler between pads")
+        bonds = {}
+        for name, component in self.layout["components"].items():
+            if component["master"] == self.settings["bond_pad_master"] and component["location"] is not None:
+                bonds[name] = component_box(component, self.master(name))
+        bond_of = {}
         used = {side: {} for side in SIDES}
         planned = set()
         for row in self.pad_table:
@@ -440,9 +475,10 @@ class Checker:
                 self.fail(f"pad {name} is on the {actual or 'wrong'} side, the table says {side}")
                 continue
             along = box[1] if side in ("west", "east") else box[0]
-            actual_slot = int(math.floor((along - corner) / pitch + 1e-6))
+            actual_slot = int(math.floor((along - offset - corner) / pitch + 1e-6))
             if actual_slot != slot:
                 self.fail(f"pad {name} sits in {side} slot {actual_slot}, the table says {slot}")
+            self.check_bond_pad(name, side, box, bonds, bond_of)
         for side in SIDES:
             spare = slots - len(used[side])
             progress(f"{side}: {len(used[side])} pads, {spare} spare slots")
@@ -471,7 +507,12 @@ class Checker:
                 if gap < self.number("pad_gap_min") - 1e-6:
                     self.fail(f"pads {first_name} and {second_name} are {gap:.2f} um apart, no filler between")
 
-        # Ports sit on their pads
+        progress(f"{len(bond_of)} pads with their bond pads, {len(bonds)} bond pads")
+        for name in sorted(set(bonds) - set(bond_of.values())):
+            self.fail(f"bond pad {name} lies in front of no pad")
+
+        # Ports sit on the bond pads of their pads
+        pad_of = {bond: pad for pad, bond in bond_of.items()}
         for name, pins in self.layout["pins"].items():
             for pin in pins:
                 if pin["use"] in ("POWER", "GROUND"):
@@ -483,17 +524,50 @@ class Checker:
                 px, py, _ = pin["placed"]
                 pin_box = (px + min(c[0] for c in corners), py + min(c[1] for c in corners),
                            px + max(c[0] for c in corners), py + max(c[1] for c in corners))
-                owner = None
-                for pad, component, master in self.placed_components(("PAD",)):
-                    if component["location"] is not None and "IOPad" in component["master"] and covers(component_box(component, master), pin_box):
-                        owner = pad
+                bond = next((bond for bond, box in bonds.items() if covers(box, pin_box)), None)
+                owner = pad_of.get(bond)
                 if owner is None:
-                    self.fail(f"port {name} lies on no pad")
-                net = self.layout["nets"].get(pin["net"])
-                if net is not None:
-                    others = [(inst, p) for inst, p in net["connections"] if inst != "PIN" and not (inst == owner and p == "pad")]
-                    if others:
-                        self.fail(f"port {name} reaches {others[0][0]}/{others[0][1]} beside its pad")
+                    self.fail(f"port {name} lies on no bond pad of a pad")
+                    continue
+                connections = self.layout["special_connections"].get(pin["net"])
+                if connections is None:
+                    connections = self.layout["nets"].get(pin["net"], {}).get("connections", [])
+                allowed = {("PIN", name), (owner, "pad"), (bond, "pad")}
+                others = [(inst, p) for inst, p in connections if (inst, p) not in allowed and inst != "PIN"]
+                if others:
+                    self.fail(f"port {name} reaches {others[0][0]}/{others[0][1]} beside its pad")
+                if (owner, "pad") not in connections:
+                    self.fail(f"port {name} does not reach {owner}/pad")
+
+    def check_bond_pad(self, name, side, box, bonds, bond_of):
+        """One bond pad in front of each pad, on the pad's bond net, inside the seal ring allowance."""
+        want = self.bond_box(side, box)
+        found = [bond for bond, bond_box in bonds.items() if all(abs(a - b) < 1e-3 for a, b in zip(bond_box, want))]
+        if len(found) != 1:
+            self.fail(f"pad {name} has {len(found)} bond pads in front of it")
+            return
+        bond = found[0]
+        bond_of[name] = bond
+        die = self.layout["die"]
+        allowance = self.number("seal_ring_allowance")
+        inner = (die[0] + allowance, die[1] + allowance, die[2] - allowance, die[3] - allowance)
+        if not covers(inner, want):
+            self.fail(f"bond pad {bond} reaches into the seal ring allowance")
+        nets = [net for net, connections in self.layout["special_connections"].items() if (bond, "pad") in connections]
+        nets += [net for net, data in self.layout["nets"].items() if (bond, "pad") in data["connections"]]
+        master = self.layout["components"][name]["master"]
+        supply = tcl_list(self.settings["supply_pad_nets"])
+        supply = dict(zip(supply[0::2], supply[1::2]))
+        if master in supply:
+            if nets != [supply[master]]:
+                self.fail(f"bond pad {bond} of {name} is on {' '.join(nets) or 'no net'}, not {supply[master]}")
+        elif len(nets) != 1 or (name, "pad") not in self.net_connections(nets[0]):
+            self.fail(f"bond pad {bond} of {name} is not on the net of {name}/pad")
+
+    def net_connections(self, net):
+        if net in self.layout["special_connections"]:
+            return self.layout["special_connections"][net]
+        return self.layout["nets"].get(net, {}).get("connections", [])
 
     # Macros never turned, in the core, apart and out of the keep-out
     def check_macros(self):
@@ -747,6 +821,7 @@ def main():
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     names = ["core_site", "target_utilization", "utilization_tolerance", "utilization_growth", "row_tolerance",
              "keepout_size", "pad_depth", "pad_width", "corner_size", "slots_per_side", "pad_gap_min",
+             "bond_pad_master", "bond_pad_size", "seal_ring_allowance",
              "spare_sides", "spare_slots_min", "all_signal_layers", "signal_layers", "signal_layer_top",
              "supply_layer_top", "macro_orientations", "macro_min_channel", "scan_chain_count", "scan_flop_pattern",
              "scan_lockup_latch", "scan_first_stage_pattern", "scan_out_gate_pattern", "scan_in_pad_pattern",
@@ -756,6 +831,8 @@ def main():
         progress(f"reading settings from {args.flow}")
         settings = tcl_values(os.path.join(args.flow, "settings.tcl"), names, env)
         pad_table = braced_table(os.path.join(args.flow, "pads.tcl"), "pad_order")
+        supply_table = braced_table(os.path.join(args.flow, "pads.tcl"), "supply_pad_nets")
+        settings["supply_pad_nets"] = " ".join(word for row in supply_table for word in row)
         macro_plan = braced_table(os.path.join(args.flow, "macros.tcl"), "macro_plan")
         limits = None
         if os.path.exists(args.limits):

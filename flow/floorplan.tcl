@@ -55,11 +55,13 @@ set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
 # Size the die for the core and the pad slots
+# The pad rows sit a bond pad and the seal ring allowance inside the die edge.
+set ring_offset [expr {$bond_pad_size + $seal_ring_allowance}]
 set slot_pitch_min [expr {$pad_width + $pad_gap_min}]
-set die_for_core [expr {max($core_width, $core_height) + 2.0 * ($pad_depth + $core_gap_min)}]
-set die_for_pads [expr {2.0 * $corner_size + $slots_per_side * $slot_pitch_min}]
-set slot_pitch [expr {ceil((max($die_for_core, $die_for_pads) - 2.0 * $corner_size) / $slots_per_side)}]
-set die_size [expr {2.0 * $corner_size + $slots_per_side * $slot_pitch}]
+set die_for_core [expr {max($core_width, $core_height) + 2.0 * ($ring_offset + $pad_depth + $core_gap_min)}]
+set die_for_pads [expr {2.0 * ($ring_offset + $corner_size) + $slots_per_side * $slot_pitch_min}]
+set slot_pitch [expr {ceil((max($die_for_core, $die_for_pads) - 2.0 * ($ring_offset + $corner_size)) / $slots_per_side)}]
+set die_size [expr {2.0 * ($ring_offset + $corner_size) + $slots_per_side * $slot_pitch}]
 
 # Centre the core on the track grid
 set core_x [expr {$core_grid * round(($die_size - $core_width) / 2.0 / $core_grid)}]
@@ -71,6 +73,8 @@ puts [format "floorplan: %d cells %.0f um2 (%d flops as scan flops), macros %.0f
   $cell_count $cell_area $flop_count $macro_area]
 puts [format "floorplan: core %.2f x %.2f um at (%.2f, %.2f), die %.0f x %.0f um, slot pitch %.0f um" \
   $core_width $core_height $core_x $core_y $die_size $die_size $slot_pitch]
+puts [format "floorplan: pad rows %.0f um inside the die edge (bond pad %.0f um, seal ring %.0f um)" \
+  $ring_offset $bond_pad_size $seal_ring_allowance]
 puts [format "floorplan: keep-out %.0f x %.0f um, starting utilization %.2f%% (target %.1f%%)" \
   $keepout_size $keepout_size $utilization $target_utilization]
 if {$die_for_pads > $die_for_core} {
@@ -114,7 +118,26 @@ add_global_connection -net VDD -pin_pattern {^vdd$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# Join the bond pads of the supply pads to their supplies
+foreach {side slot name master} $pad_order {
+  if {[dict exists $supply_pad_nets $master]} {
+    add_global_connection -net [dict get $supply_pad_nets $master] \
+      -inst_pattern "^[$bond_pad($name) getName]\$" -pin_pattern {^pad$}
+  }
+}
 global_connect
+
+# Check the supply pins of the macros
+# The arrays have a third supply pin, VDDARRAY!, that must be on VDD like VDD!.
+foreach inst [instances_of RM_IHPSG13_*] {
+  foreach {pin net_name} {VDD! VDD VDDARRAY! VDD VSS! VSS} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+      error "floorplan: [$inst getName]/$pin is not on $net_name"
+    }
+  }
+}
 
 # Build the power grid
 source [file join $flow_dir pdn.tcl]

@@ -76,13 +76,18 @@ set pad_fillers {
   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 
-set supply_pads {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set supply_pad_nets {
+  sg13g2_IOPadVdd VDD
+  sg13g2_IOPadVss VSS
+  sg13g2_IOPadIOVdd IOVDD
+  sg13g2_IOPadIOVss IOVSS
+}
 
 # Make the pad rows at the die edge
 # The platform's pad view has no sites of its own, so the rows get sites of the pad sizes.
 make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name pad_corner_site -width $corner_size -height $corner_size
-make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad_corner_site -offset 0
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad_corner_site -offset $ring_offset
 
 # Place the pads in their slots
 set pad_block [ord::get_db_block]
@@ -93,10 +98,10 @@ foreach {side slot name master} $pad_order {
   if {$slot < 0 || $slot >= $slots_per_side} {
     error "pad $name: slot $slot outside 0 to [expr {$slots_per_side - 1}]"
   }
-  set location [expr {$corner_size + $slot * $slot_pitch + ($slot_pitch - $pad_width) / 2.0}]
+  set location [expr {$ring_offset + $corner_size + $slot * $slot_pitch + ($slot_pitch - $pad_width) / 2.0}]
   set inst [$pad_block findInst $name]
   if {$inst eq "NULL"} {
-    if {[lsearch -exact $supply_pads $master] < 0} {
+    if {![dict exists $supply_pad_nets $master]} {
       error "signal pad $name is not in the netlist"
     }
     place_pad -master $master -row $row_of($side) -location $location $name
@@ -123,9 +128,26 @@ place_corners sg13g2_Corner
 foreach {side row} $pad_rows {
   place_io_fill -row $row {*}$pad_fillers
 }
+
+# Put a bond pad outside every pad
+# The offset is in the pad's own frame, whose bond edge lies at y = 0. The bond pads of signal pads
+# join their port nets here, and those of supply pads join their supplies with the global connections.
+set pad_insts [instances_of sg13g2_IOPad*]
+place_bondpad -bond $bond_pad_master -offset [list [expr {($pad_width - $bond_pad_size) / 2.0}] -$bond_pad_size] \
+  [lmap inst $pad_insts {$inst getName}]
+foreach inst $pad_insts {
+  set bond [$pad_block findInst "IO_BOND_[$inst getName]"]
+  if {$bond eq "NULL"} {
+    error "pads: [$inst getName] has no bond pad"
+  }
+  set bond_pad([$inst getName]) $bond
+}
+puts "pads: placed [array size bond_pad] bond pads"
 remove_io_rows
 
-# Pin each port on its pad's bond edge
+# Pin each port on its bond pad
+# The bond pad terminals that place_bondpad makes lie on TopMetal2, which carries power alone, so
+# they are replaced by pins on the top signal layer.
 proc pin_on_pad {bterm iterm layer_name} {
   set bpin [odb::dbBPin_create $bterm]
   set pinned 0
@@ -144,6 +166,9 @@ proc pin_on_pad {bterm iterm layer_name} {
 
 set pinned_ports 0
 foreach bterm [$pad_block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   set net [$bterm getNet]
   set pad_pin NULL
   foreach iterm [$net getITerms] {
@@ -154,11 +179,15 @@ foreach bterm [$pad_block getBTerms] {
   if {$pad_pin eq "NULL"} {
     error "pads: port [$bterm getName] reaches no pad"
   }
-  pin_on_pad $bterm $pad_pin $signal_layer_top
+  set bond_pin [$bond_pad([[$pad_pin getInst] getName]) findITerm pad]
+  if {[$bond_pin getNet] ne $net} {
+    error "pads: the bond pad of [[$pad_pin getInst] getName] is not on [$net getName]"
+  }
+  pin_on_pad $bterm $bond_pin $signal_layer_top
   incr pinned_ports
 
   # Keep the bond side wire and the pad as they are, or repairs buffer the board load
   $net setDoNotTouch 1
   [$pad_pin getInst] setDoNotTouch 1
 }
-puts "pads: pinned $pinned_ports ports on their pads"
+puts "pads: pinned $pinned_ports ports on their bond pads"

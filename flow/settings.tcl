@@ -16,6 +16,7 @@ set tech_lef [file join $platform_lef sg13g2_tech.lef]
 set cell_lefs [list \
   [file join $platform_lef sg13g2_stdcell.lef] \
   [file join $platform_lef sg13g2_io.lef] \
+  [file join $platform_lef bondpad_70x70.lef] \
   [file join $kit_ref sg13g2_sram lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef] \
   [file join $kit_ref sg13g2_sram lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef] \
   [file join $platform_lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef]]
@@ -39,6 +40,9 @@ set pad_depth 180.0
 set pad_width 80.0
 set corner_size 180.0
 set slots_per_side 20
+set bond_pad_master bondpad_70x70
+set bond_pad_size 70.0
+set seal_ring_allowance 70.0
 set pad_gap_min 1.0
 set core_gap_min 35.0
 set core_grid 3.36
@@ -113,6 +117,9 @@ set clock_root_pads {
 }
 
 # Placement
+set propagated_clocks {str_launch sout}
+set forwarded_clock_pad u_pad_str_clk
+set forwarded_clock_buffer sg13g2_buf_8
 set place_density 0.60
 set place_seed 1
 set place_repair_timing 1
