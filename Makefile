@@ -115,10 +115,10 @@ early-synth: $(NETLIST)
 check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py $(FLOORPLAN_DIR)/floorplan.def
 	python3 flow/check_floorplan.py $(PLACE_DIR)/place.def
-	@if python3 flow/check_floorplan.py tests/cases/bad_floorplan.def > $(BUILD)/bad_floorplan.log; then \
-	  echo "check-floorplan: tests/cases/bad_floorplan.def passed, see $(BUILD)/bad_floorplan.log"; exit 1; \
+	@if python3 flow/check_floorplan.py tests/cases/floorplan/bad_floorplan.def > $(BUILD)/bad_floorplan.log; then \
+	  echo "check-floorplan: tests/cases/floorplan/bad_floorplan.def passed, see $(BUILD)/bad_floorplan.log"; exit 1; \
 	else \
-	  echo "check-floorplan: tests/cases/bad_floorplan.def fails as it must ($$(grep -c ': FAIL' $(BUILD)/bad_floorplan.log) findings)"; \
+	  echo "check-floorplan: tests/cases/floorplan/bad_floorplan.def fails as it must ($$(grep -c ': FAIL' $(BUILD)/bad_floorplan.log) findings)"; \
 	fi
 
 # Bench and model

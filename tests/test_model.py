@@ -398,7 +398,7 @@ def test_case_expect_matches_model(name, committed):
 def test_generator_reproduces_cases(tmp_path):
     make_cases.write_all(tmp_path)
     written = sorted(path.name for path in tmp_path.iterdir())
-    committed_names = sorted(path.name for path in CASES.iterdir())
+    committed_names = sorted(path.name for path in CASES.iterdir() if path.is_file())
     assert written == committed_names
     for name in written:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
