@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner with 5% derates and 0.25 ns of setup uncertainty. Area is the standard-cell area with scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - TAPS sweep (runs/taps.rst)
+     - 6174837
+     - synthesis
+     - -0.515 (ideal, no repair)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 491,600
+   * - Trial placement, first (runs/place_trial.rst)
+     - 84d4617
+     - placement
+     - -3.273
+     - -30.011
+     - not repaired
+     - n/a
+     - n/a
+     - 559,873
+   * - Trial placement (runs/place_trial.rst)
+     - 4292493
+     - placement
+     - +0.932
+     - 0.000
+     - -0.344 (not repaired)
+     - n/a
+     - n/a
+     - 559,873
