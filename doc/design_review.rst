@@ -21,12 +21,12 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - A receiver reset that cleared the write pointer made the Gray pointer jump by three bits, so the core read stale words as buckets.
      - high
      - The receiver reset holds capture and the write enable off and keeps the pointers. Only ``rst_n`` clears them, on both sides at once.
-     - ``reset_dco``
+     - ``resets`` (receiver reset in mid-period: stray markers ignored, BROKEN, realignment, restarted period correct)
    * - 3
      - With the SPI reset released through an sclk synchronizer, the first two bits of the first frame after ``rst_n`` were lost.
      - high
      - The frame logic is reset asynchronously by ``spi_cs_n`` high or ``rst_n`` low and released by the ``spi_cs_n`` fall. Holding registers take ``rst_n`` only.
-     - ``reset_sclk`` (write in the first frame after ``rst_n``, after an aborted frame, read back)
+     - ``spi_reset`` (write in the first frame after ``rst_n``, after an aborted frame, read back)
    * - 4
      - Clocking the macros 1 ns early gives about 1.1 ns of skew over all core sinks, against 0.6 ns.
      - high
@@ -41,17 +41,17 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - Runs started at a marker with the deconvolution window holding stale samples, so bucket 0 of the first turn and bucket 255 of the last were wrong.
      - medium
      - The front end and correlator open one turn before the first accumulated turn (``FILL``) and close one turn after the last (``EMPTY``).
-     - ``startstop``
+     - ``spi_reset`` (start and stop, first and last periods compared); ``idle`` (last bank of a stopped run streamed and read in IDLE)
    * - 7
      - Counting turns on the marker gave a bank of 2^N + 1 turns after one lost marker, which overflows the charge sum at N = 12.
      - medium
      - Turns are counted on the bucket counter's wrap. A marker error only sets the sticky flag.
-     - ``markers`` (dropped and extra markers at N = 12)
+     - ``faults`` (missing, extra, early and late markers at N = 12; no period end, count goes on)
    * - 8
      - Bank select copies and bucket tags both steered the macro ports, so about 34 buckets a period landed in the wrong bank.
      - medium
      - Tags steer the ports. The swap hands over ownership, and reads of the old bank wait for its last tagged write.
-     - ``varying`` (buckets 220 to 255 across swaps); ``spidrain`` (read of the old bank right after a swap)
+     - ``access`` (varying case, every bucket's sums across swaps; old-bank reads right after a swap)
    * - 9
      - Two groups of capture registers at the mean plus and minus 0.29 ns pass the 300 ps rule and fail the 0.5 ns capture skew.
      - medium
@@ -66,32 +66,32 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - The bucket counter was never realigned. After a pipeline reset of 1.2 us the FIFO overflows, the count continues from its old value, and every later bucket uses another bucket's template, gain and sum address.
      - high
      - After ``rst_n``, any domain reset, a FIFO overflow or 8 cycles without input, buckets are discarded until a marker, which loads index 0. Two turns in a row with a marker error also realign. A realignment during a period breaks it and restarts it.
-     - ``reset_core``, ``reset_dco``, ``overflow``
+     - ``resets`` (pipeline and receiver resets), ``faults`` (FIFO overflow, digitizer clock stopped for 0.75 us)
    * - 12
      - The bucket at the wrap took the tags current before the wrap, so bucket 0 went into the old bank and summed turns 1 to 2^N.
      - medium
      - The bucket at the wrap takes the next state's bank, first-turn and accumulate tags. Ownership flips in the following cycle.
-     - ``varying`` (bucket 0 with a beam that changes every turn)
+     - ``access`` (varying case: bucket 0 and 255 sums against the exact period boundaries)
    * - 13
      - With writes refused during the pipeline reset, the write of 0 that would end it was refused too.
      - high
      - Writes to ``CONTROL`` are accepted during the pipeline reset, all others refused.
-     - ``reset_core``
+     - ``resets`` (writes refused, STATUS returned, PIPE_RESET cleared by SPI, access right after)
    * - 14
      - With bank select copies loaded from a marker-qualified signal, a lost marker at the period end left ownership on the accumulating bank.
      - medium
      - Period end, tags and all bank select copies come from one wrap strobe. The marker is only checked.
-     - ``markers`` (marker dropped at a period end)
+     - ``faults`` (marker dropped at the wrap that ends an N = 4 period)
    * - 15
      - A read just after a swap waits about 45 cycles for the old bank, so with one dummy byte the data was late and stale without an error.
      - medium
      - Reads carry two dummy bytes (800 ns at 20 MHz). A word that is still late is sent as all ones and sets ``SPI_LATE``.
-     - ``spidrain``
+     - ``access`` (reads 195 ns and 295 ns after a swap, no SPI_LATE); ``spi_drain``
    * - 16
      - ``rst_n`` released in the middle of a frame restarted the frame logic at bit 0, so the rest of a template write decoded as a command.
      - high
      - A reset latch keeps the frame logic blocked after ``rst_n`` until the next ``spi_cs_n`` fall.
-     - ``reset_sclk``
+     - ``spi_reset`` (rst_n pulsed in a burst write, the rest shaped like a fresh write)
    * - 17
      - With the neighbors' deconvolved samples in the correlation window, a uniform fill gives c_{-1} = c_{+1} for every arrival phase, because the lags -1 and +1 lie exactly one bucket apart, so the fit cannot see a common phase shift.
      - high
