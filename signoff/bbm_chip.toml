@@ -62,3 +62,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement; scan_en is low in functional use"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.req_*", "u_core.u_spi_slave.late_toggle"]
+modes = ["func"]
+reason = "The SPI holding registers and toggles take rst_n alone, so that spi_cs_n never clears a request. Their release meets no sclk edge that loads them, because the frame logic stays blocked after rst_n until spi_cs_n has been high."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Chip reset into the reset synchronizers of the core, dco and launch domains and into the SPI answer synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_bridge.ack_toggle", "u_core.u_regfile.rx_reset", "u_core.u_rx_fifo.overflow_toggle", "u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.write_gray", "u_core.u_spi_slave.late_toggle", "u_core.u_spi_slave.req_toggle"]
+reason = "Toggles, a static level and the FIFO pointers in Gray code, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi_slave.u_block.clocked"]
+reason = "The frame mark, cleared asynchronously while spi_cs_n is high, enters the core clock through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.storage"]
+reason = "FIFO words are read only at addresses that the synchronized write pointer shows written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_bridge.rsp_data"]
+reason = "The answer word holds still until the next request and is loaded into the SPI shift register only after the synchronized answer toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_wdata", "u_core.u_spi_slave.req_space", "u_core.u_spi_slave.req_addr"]
+reason = "The request fields hold still until the core has answered and are taken only after the synchronized request toggle."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.u_block.released"]
+reason = "The frame release flag from the core clock rises only while spi_cs_n holds the frame logic in reset or before the first sclk rise of a frame, and falls only with rst_n."
