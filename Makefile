@@ -13,7 +13,8 @@ FUNC_SDC := constraints/func.sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Files in flow/ other than the stage scripts and the picture are shared by every stage
-STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl
+STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl flow/check_floorplan.py \
+  flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/clock_report.tcl flow/backend.mk
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
 
 SYNTH_DIR := $(BUILD)/synth
@@ -128,11 +129,13 @@ bench:
 model:
 	python3 -m pytest -q tests/test_model.py
 
-# Whole sign-off
-signoff:
+# Whole sign-off from the routed chip
+signoff: gds clock-report
 	signoff run $(CONFIG)
 
-clean:
+clean: clean-backend
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
 
 FORCE:
+
+include flow/backend.mk

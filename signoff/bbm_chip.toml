@@ -106,3 +106,13 @@ reason = "The request fields hold still until the core has answered and are take
 scheme = "other"
 from = ["u_core.u_spi_slave.u_block.released"]
 reason = "The frame release flag from the core clock rises only while spi_cs_n holds the frame logic in reset or before the first sclk rise of a frame, and falls only with rst_n."
+
+# Registers that synthesis joined
+[[retimed]]
+registers = ["u_core.u_peak_fit.*"]
+reason = "Synthesis joins the divider's last quotient stage with the fit's quotient register and merges equal side-bundle registers, so the fit's registers have no one-to-one partner. The equivalence check of the flow proves the netlist equal to the RTL."
+
+# Output pads into the 10 pF board load
+[[timing.macro_pin]]
+name = ["u_pad_str_clk/pad", "u_pad_str_data_*/pad", "u_pad_str_frame/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "The specification's 10 pF board load lies above the output pads' Liberty limits of 2.1 pF and 1.2 ns, while their delay tables reach it; the pins are held to the tables' range."

@@ -1,0 +1,78 @@
+# Clock tree, routing, final and GDS stages
+
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+CLOCK_DIR := $(BUILD)/clock
+
+CTS_DB := $(CTS_DIR)/cts.odb
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+FINAL_DB := $(FINAL_DIR)/final.odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+GDS := $(FINAL_DIR)/$(TOP).gds
+
+SHIFT_SDC := constraints/shift.sdc
+BACKEND_SHARED := flow/common.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk
+GDS_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+.PHONY: cts route final gds clock-report clean-backend
+
+# Clock tree and timing repair
+CTS_INPUTS := $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(BACKEND_SHARED)
+CTS_RUN := env BBM_IN=$(PLACE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(CTS_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/cts.tcl
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DB) FORCE
+	$(call stage,$(CTS_DIR),$(CTS_INPUTS),$(CTS_DB) $(CTS_DIR)/cts.def,$(CTS_RUN))
+
+# Global and detailed routing
+ROUTE_INPUTS := $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(BACKEND_SHARED)
+ROUTE_RUN := env BBM_IN=$(CTS_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(ROUTE_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/route.tcl
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) FORCE
+	$(call stage,$(ROUTE_DIR),$(ROUTE_INPUTS),$(ROUTE_DB) $(ROUTE_DIR)/route.def,$(ROUTE_RUN))
+
+# Fill, final checks and the views that sign-off reads
+FINAL_INPUTS := $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(BACKEND_SHARED)
+FINAL_RUN := env BBM_IN=$(ROUTE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(FINAL_DIR) BBM_TOP=$(TOP) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/final.tcl
+
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB) FORCE
+	$(call stage,$(FINAL_DIR),$(FINAL_INPUTS),$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),$(FINAL_RUN))
+
+# Layout stream
+# The merge writes into the final folder, next to the DEF that sign-off reads, so it keeps a stamp
+# folder of its own.
+GDS_INPUTS := $(FINAL_DEF) $(FINAL_DIR)/views.txt flow/gds.py
+GDS_RUN := env BBM_DEF=$(FINAL_DEF) BBM_GDS=$(GDS) $(GDS_PYTHON) flow/gds.py
+
+gds: $(GDS)
+
+$(GDS): $(FINAL_DB) FORCE
+	$(call stage,$(BUILD)/gds,$(GDS_INPUTS),$(GDS),$(GDS_RUN))
+
+# Clock report at every corner
+# It reads the routed design with extracted wires, or with CLOCK_STAGE=cts the tree on estimates.
+CLOCK_STAGE ?= final
+CLOCK_DB := $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
+CLOCK_CORNERS := slow typ fast
+CLOCK_INPUTS := $(CLOCK_DB) $(FUNC_SDC) flow/clock_report.tcl $(BACKEND_SHARED)
+CLOCK_RUN := for corner in $(CLOCK_CORNERS); do \
+  env BBM_IN=$(CLOCK_DB) BBM_SDC=$(FUNC_SDC) BBM_OUT=$(CLOCK_DIR)/$(CLOCK_STAGE) BBM_CORNER=$$corner \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/clock_report.tcl || exit 1; done
+
+clock-report: $(CLOCK_DB)
+	$(call stage,$(CLOCK_DIR)/$(CLOCK_STAGE),$(CLOCK_INPUTS),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(CLOCK_STAGE)/clock_$(corner).txt),$(CLOCK_RUN))
+
+clean: clean-backend
+
+clean-backend:
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/gds $(CLOCK_DIR)
