@@ -116,3 +116,13 @@ reason = "Synthesis joins the divider's last quotient stage with the fit's quoti
 [[timing.macro_pin]]
 name = ["u_pad_str_clk/pad", "u_pad_str_data_*/pad", "u_pad_str_frame/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "The specification's 10 pF board load lies above the output pads' Liberty limits of 2.1 pF and 1.2 ns, while their delay tables reach it; the pins are held to the tables' range."
+
+# Activity for power: the workload run's whole periods
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Decks: the extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
