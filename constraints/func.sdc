@@ -54,7 +54,7 @@ set_input_delay -clock sclk -max 30.0 $spi_inputs
 
 # spi_cs_n falls at least 20 ns before the first sclk rise, so the release of the frame reset
 # reaches the falling-edge miso register one sclk cycle after the edge the timer assumes. Hold
-# and removal stay on the first edge.
+# and removal stay on the first edge. The testbench asserts this frame start on every frame.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
 
