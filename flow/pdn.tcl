@@ -77,6 +77,25 @@ proc ring_side {net side} {
   return [lrange $best 1 2]
 }
 
+# Take an interval out of a list of free intervals
+proc take_out {free from to} {
+  set left {}
+  foreach stretch $free {
+    lassign $stretch start end
+    if {$to <= $start || $from >= $end} {
+      lappend left $stretch
+      continue
+    }
+    if {$from > $start} {
+      lappend left [list $start $from]
+    }
+    if {$to < $end} {
+      lappend left [list $to $end]
+    }
+  }
+  return $left
+}
+
 # Widest stretch along the pad edge that shapes of other nets leave free
 proc free_stretch {box layer_name net along} {
   set spacing [dbu [dict get $::link_spacing $layer_name]]
@@ -101,22 +120,7 @@ proc free_stretch {box layer_name net along} {
           continue
         }
         lassign $grown gx0 gy0 gx1 gy1
-        set cut [expr {$along eq "x" ? [list $gx0 $gx1] : [list $gy0 $gy1]}]
-        set left {}
-        foreach stretch $free {
-          lassign $stretch from to
-          if {[lindex $cut 1] <= $from || [lindex $cut 0] >= $to} {
-            lappend left $stretch
-            continue
-          }
-          if {[lindex $cut 0] > $from} {
-            lappend left [list $from [lindex $cut 0]]
-          }
-          if {[lindex $cut 1] < $to} {
-            lappend left [list [lindex $cut 1] $to]
-          }
-        }
-        set free $left
+        set free [expr {$along eq "x" ? [take_out $free $gx0 $gx1] : [take_out $free $gy0 $gy1]}]
       }
     }
   }
@@ -160,6 +164,72 @@ proc top_via {swire box name} {
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
+# Parts of a via box that keep clear of the TopVia2 arrays already drawn
+# The ring corners and the straps that end on the ring carry arrays of their own. Cuts of a link's
+# array over them would overlap theirs off grid or stand too close, so the link's array is split
+# around them.
+proc via_boxes {box along} {
+  set space [dbu 1.06]
+  set smallest [dbu [expr {0.9 + 2 * 0.55}]]
+  lassign $box x0 y0 x1 y1
+  if {$along eq "x"} {
+    set free [list [list $x0 $x1]]
+  } else {
+    set free [list [list $y0 $y1]]
+  }
+  foreach net [$::supply_block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        lassign [box_of $sbox] ox0 oy0 ox1 oy1
+        set grown [list [expr {$ox0 - $space}] [expr {$oy0 - $space}] [expr {$ox1 + $space}] [expr {$oy1 + $space}]]
+        if {![boxes_overlap $box $grown]} {
+          continue
+        }
+        lassign $grown gx0 gy0 gx1 gy1
+        set free [expr {$along eq "x" ? [take_out $free $gx0 $gx1] : [take_out $free $gy0 $gy1]}]
+      }
+    }
+  }
+  set boxes {}
+  foreach stretch $free {
+    lassign $stretch from to
+    if {$to - $from < $smallest} {
+      continue
+    }
+    if {$along eq "x"} {
+      lappend boxes [list $from $y0 $to $y1]
+    } else {
+      lappend boxes [list $x0 $from $x1 $to]
+    }
+  }
+  if {![llength $boxes]} {
+    error "pdn: other vias leave no room for a via at $box"
+  }
+  return $boxes
+}
+
+# Draw the arrays of one link over an overlap of the two top metals
+proc link_vias {swire box along name} {
+  set index 0
+  foreach part [via_boxes $box $along] {
+    top_via $swire $part ${name}_$index
+    incr index
+  }
+}
+
 # Link one supply pad to its ring side
 proc link_pad {pad side net_name pin_name} {
   set net [$::supply_block findNet $net_name]
@@ -195,13 +265,21 @@ proc link_pad {pad side net_name pin_name} {
   }
 
   # Span from the pin shape to the far edge of the ring side
+  # The pin shapes run to the pad's edges, next to the neighbouring pads' obstructions, so the link
+  # keeps its layer's spacing inside the pad's own outline.
   lassign $land lx0 ly0 lx1 ly1
   lassign $ring rx0 ry0 rx1 ry1
+  lassign $pad_box pad_x0 pad_y0 pad_x1 pad_y1
+  set inset [dbu [dict get $::link_spacing $link_layer]]
   if {$vertical} {
+    set lx0 [expr {max($lx0, $pad_x0 + $inset)}]
+    set lx1 [expr {min($lx1, $pad_x1 - $inset)}]
     set span [list $lx0 [expr {min($ly0, $ry0)}] $lx1 [expr {max($ly1, $ry1)}]]
     set stretch [free_stretch $span $link_layer $net x]
     set link [list [lindex $stretch 0] [lindex $span 1] [lindex $stretch 1] [lindex $span 3]]
   } else {
+    set ly0 [expr {max($ly0, $pad_y0 + $inset)}]
+    set ly1 [expr {min($ly1, $pad_y1 - $inset)}]
     set span [list [expr {min($lx0, $rx0)}] $ly0 [expr {max($lx1, $rx1)}] $ly1]
     set stretch [free_stretch $span $link_layer $net y]
     set link [list [lindex $span 0] [lindex $stretch 0] [lindex $span 2] [lindex $stretch 1]]
@@ -214,11 +292,12 @@ proc link_pad {pad side net_name pin_name} {
   set swire [odb::dbSWire_create $net ROUTED]
   lassign $link x0 y0 x1 y1
   odb::dbSBox_create $swire [$::supply_tech findLayer $link_layer] $x0 $y0 $x1 $y1 STRIPE
+  set along [expr {$vertical ? "x" : "y"}]
   if {$ring_layer ne $link_layer} {
-    top_via $swire [box_and $link $ring] "[$pad getName]_ring_via"
+    link_vias $swire [box_and $link $ring] $along "[$pad getName]_ring_via"
   }
   if {$land_layer ne $link_layer} {
-    top_via $swire [box_and $link $land] "[$pad getName]_pin_via"
+    link_vias $swire [box_and $link $land] $along "[$pad getName]_pin_via"
   }
 
   # Pin the net where the link lands on the pad, on the pad's own layer for every pad of the net
