@@ -42,3 +42,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - n/a
      - n/a
      - 559,873
+   * - First full sign-off (runs/signoff_first.rst)
+     - 792c7a7
+     - GDS, sign-off
+     - +0.985
+     - 0.000
+     - +0.130 (fast)
+     - 0 edges short of tracks
+     - 186 (TopVia2, deck)
+     - 622,882
