@@ -14,7 +14,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Files in flow/ other than the stage scripts and the picture are shared by every stage
 STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl flow/check_floorplan.py \
-  flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/clock_report.tcl flow/backend.mk
+  flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/clock_report.tcl flow/backend.mk \
+  flow/power_ratio.tcl
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
 
 SYNTH_DIR := $(BUILD)/synth
@@ -129,9 +130,10 @@ bench:
 model:
 	python3 -m pytest -q tests/test_model.py
 
-# Whole sign-off from the routed chip
+# Whole sign-off from the routed chip, then the project's own checks of the final netlist
 signoff: gds clock-report
 	signoff run $(CONFIG)
+	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef
 
 clean: clean-backend
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
@@ -139,3 +141,4 @@ clean: clean-backend
 FORCE:
 
 include flow/backend.mk
+include tests/own.mk
