@@ -15,7 +15,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # Files in flow/ other than the stage scripts and the picture are shared by every stage
 STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl flow/check_floorplan.py \
   flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/clock_report.tcl flow/backend.mk \
-  flow/power_ratio.tcl
+  flow/power_ratio.tcl flow/views.tcl flow/views.mk
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
 
 SYNTH_DIR := $(BUILD)/synth
@@ -141,4 +141,5 @@ clean: clean-backend
 FORCE:
 
 include flow/backend.mk
+include flow/views.mk
 include tests/own.mk
