@@ -64,9 +64,9 @@ $(GDS): $(FINAL_DB) FORCE
 CLOCK_STAGE ?= final
 CLOCK_DB := $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
 CLOCK_CORNERS := slow typ fast
-CLOCK_INPUTS := $(CLOCK_DB) $(FUNC_SDC) flow/clock_report.tcl $(BACKEND_SHARED)
+CLOCK_INPUTS := $(CLOCK_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/clock_report.tcl $(BACKEND_SHARED)
 CLOCK_RUN := for corner in $(CLOCK_CORNERS); do \
-  env BBM_IN=$(CLOCK_DB) BBM_SDC=$(FUNC_SDC) BBM_OUT=$(CLOCK_DIR)/$(CLOCK_STAGE) BBM_CORNER=$$corner \
+  env BBM_IN=$(CLOCK_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(CLOCK_DIR)/$(CLOCK_STAGE) BBM_CORNER=$$corner \
   BBM_THREADS=$(THREADS) $(PNR) -exit flow/clock_report.tcl || exit 1; done
 
 clock-report: $(CLOCK_DB)

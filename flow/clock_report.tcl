@@ -262,6 +262,98 @@ foreach group [sta::path_group_names] {
 }
 line ""
 
+# Scan shift clock
+# Setting the shift mode drops the functional constraints, so this section comes last.
+set shift_sdc [file join $flow_dir .. constraints shift.sdc]
+if {[info exists ::env(BBM_SHIFT_SDC)]} {
+  set shift_sdc $::env(BBM_SHIFT_SDC)
+}
+read_sdc -mode shift $shift_sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+
+# Walk a clock net through buffers, inverters and clock gates to its registers
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set out {}
+    if {[string match sg13g2_buf_* $master]} {
+      set out X
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out Y
+    } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+      set out GCLK
+    }
+    if {$out ne {}} {
+      set next [[$inst findITerm $out] getNet]
+      if {$next ne "NULL"} {
+        lappend sinks {*}[register_sinks $next]
+      }
+    } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+      lappend sinks "[$inst getName]/$pin"
+    }
+  }
+  return $sinks
+}
+
+# Registers of each domain behind its test clock mux
+line "%-34s %6s %8s %8s %8s %8s" "tck registers in shift" count min mean max skew
+set shift_all {}
+foreach unit {u_core_clock_mux u_dco_clock_mux u_sclk_clock_mux u_launch_clock_mux} {
+  foreach inst [instances_of sg13g2_mux2_2] {
+    if {[string match "*.${unit}.*" [$inst getName]]} {
+      set found [latencies [register_sinks [[$inst findITerm X] getNet]] tck]
+      set shift_all [dict merge $shift_all $found]
+      row "  behind $unit" $found
+    }
+  }
+}
+row "  every register" $shift_all
+lassign [spread $shift_all] count low shift_mean high shift_skew
+line ""
+
+# First and last register of each chain against the mean of every register
+set port_found {}
+set port_chain {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach pin [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only] {
+    lassign [split [get_full_name $pin] /] name terminal
+    if {$terminal eq "SCD"} {
+      dict set port_found "$name/CLK" [latency "$name/CLK" tck]
+      dict set port_chain "$name/CLK" "$chain first"
+    }
+  }
+  foreach pin [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0} {
+      dict set port_found $name [latency $name tck]
+      dict set port_chain $name "$chain last"
+    }
+  }
+}
+line "%-34s %8s %8s %8s" "scan port register" chain arrival "to mean"
+set port_gap 0.0
+dict for {pin time} $port_found {
+  line "  %-32s %8s %8.3f %+8.3f" $pin [dict get $port_chain $pin] $time [expr {$time - $shift_mean}]
+  set port_gap [expr {max($port_gap, abs($time - $shift_mean))}]
+}
+line "  %-32s %8s %8.3f" "mean of every register" "" $shift_mean
+line "  %-32s %8s %8.3f" "largest gap to the mean" "" $port_gap
+line ""
+
+# Worst slack in shift at this corner
+set shift_setup [format %.3f [worst_slack -max]]
+set shift_hold [format %.3f [worst_slack -min]]
+line "%-34s %8s %8s" "shift mode" setup hold
+line "  %-32s %8s %8s" "every path group" $shift_setup $shift_hold
+line ""
+
 # Figures for the record
 line "figure %s insertion_ns %.3f" $corner [lindex $core_figures 0]
 line "figure %s skew_ns %.3f" $corner [lindex $core_figures 1]
@@ -271,6 +363,11 @@ line "figure %s dco_capture_gap_ns %.3f" $corner $dco_deviation
 line "figure %s launch_skew_ns %.3f" $corner $launch_skew
 line "figure %s setup_slack_ns %s" $corner $worst_setup
 line "figure %s hold_slack_ns %s" $corner $worst_hold
+line "figure %s shift_skew_ns %.3f" $corner $shift_skew
+line "figure %s shift_mean_ns %.3f" $corner $shift_mean
+line "figure %s shift_port_gap_ns %.3f" $corner $port_gap
+line "figure %s shift_setup_slack_ns %s" $corner $shift_setup
+line "figure %s shift_hold_slack_ns %s" $corner $shift_hold
 
 set path [file join $::env(BBM_OUT) clock_$corner.txt]
 set file [open $path w]

@@ -299,6 +299,218 @@ foreach mode {func shift} {
     }
   }
 }
+
+# Find the test clock muxes and the tck pad
+set test_muxes {}
+foreach unit {u_core_clock_mux u_dco_clock_mux u_sclk_clock_mux u_launch_clock_mux} {
+  dict set test_muxes $unit [unit_cell $unit sg13g2_mux2_2]
+}
+set tck_pin [net_driver [pin_net [dict get $test_muxes u_core_clock_mux] A1]]
+set tck_net [$tck_pin getNet]
+set tck_pad [$tck_pin getInst]
+foreach mux [dict values $test_muxes] {
+  if {[pin_net $mux A1] ne $tck_net} {
+    error "cts: [$mux getName]/A1 is not on [$tck_net getName] from [$tck_pad getName]"
+  }
+}
+lassign [$tck_pin getAvgXY] found tck_x tck_y
+set tck_start [list [microns $tck_x] [expr {min([microns $tck_y], [microns [$core_box yMax]] - 0.5 * $row_height)}]]
+
+# Free the fixed muxes for the insertions, since their test inputs take new nets
+set fixed_muxes [lmap unit {u_core_clock_mux u_dco_clock_mux u_sclk_clock_mux} { [dict get $test_muxes $unit] getName }]
+unset_dont_touch [get_cells $fixed_muxes]
+
+# Buffer the tck route from the pad to each test clock mux
+# Each insertion goes between the route built so far and the mux, so the buffers are inserted
+# from the pad onwards. The route runs upright from the pad and then across to the mux, with a
+# buffer at the corner and one at the mux. Without the corner buffer the core branch ran
+# diagonally up beside the core trunk and loaded the trunk with 5 fF of coupling.
+set tck_buffer sg13g2_buf_4
+set tck_spacing 200.0
+set tck_cells {}
+set tck_nets [list [$tck_net getName]]
+dict for {unit mux} $test_muxes {
+  set name tck_[string map {u_ {} _clock_mux {}} $unit]
+  lassign [[$mux findITerm A1] getAvgXY] found end_x end_y
+  set end_x [microns $end_x]
+  set end_y [microns $end_y]
+  lassign $tck_start start_x start_y
+  set legs [list [list $start_x $start_y $start_x $end_y] [list $start_x $end_y $end_x $end_y]]
+  set index 0
+  set length 0.0
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set leg_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$leg_length < $row_height} {
+      continue
+    }
+    set length [expr {$length + $leg_length}]
+    set count [expr {int(ceil($leg_length / $tck_spacing))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+      set buffer [insert_buffer -load_pins [get_pins [$mux getName]/A1] -buffer_cell $tck_buffer \
+        -location [list $x $y] -buffer_name ${name}_$index -net_name ${name}_$index]
+      lappend tck_cells [$block findInst [get_full_name $buffer]]
+      lappend tck_nets [[pin_net $mux A1] getName]
+      incr index
+    }
+  }
+  puts [format "cts: %s route of %.0f um from %s to %s in %d %s" $name $length [$tck_pad getName] [$mux getName] $index $tck_buffer]
+}
+
+# Walk a clock net through buffers, inverters and clock gates to its registers
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set out {}
+    if {[string match sg13g2_buf_* $master]} {
+      set out X
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out Y
+    } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+      set out GCLK
+    }
+    if {$out ne {}} {
+      set next [[$inst findITerm $out] getNet]
+      if {$next ne "NULL"} {
+        lappend sinks {*}[register_sinks $next]
+      }
+    } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+      lappend sinks "[$inst getName]/$pin"
+    }
+  }
+  return $sinks
+}
+
+# Latency of the active tck edge at a register at the slow corner, midway between early and late
+# A register behind an inverter takes the tck fall, so half the period comes off its arrival.
+proc shift_latency {pin} {
+  set half [sta::time_sta_ui [lindex [[lindex [get_clocks tck] 0] waveform] 1]]
+  set number {(-?[0-9.]+(?:e-?[0-9]+)?)}
+  with_output_to_variable text {report_arrival -scene shift_slow -digits 6 [get_pins $pin]}
+  if {[regexp "\\(tck \\^\\) r $number:$number" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  if {[regexp "\\(tck v\\) r $number:$number" $text -> early late]} {
+    return [expr {($early + $late) / 2.0 - $half}]
+  }
+  return {}
+}
+
+# Arrival of a tck branch
+# A branch is judged by the mean of its registers at the ends of the scan chains, since sign-off
+# holds those to the mean of every register, and else by the middle of its spread. The
+# falling-edge registers that lead chains 1 and 2 see tck about 0.6 ns after the rising ones of
+# their branch, because the tck pad is that much slower to fall.
+proc branch_arrival {net} {
+  set times {}
+  set ends {}
+  foreach pin [register_sinks $net] {
+    set time [shift_latency $pin]
+    if {$time eq {}} {
+      continue
+    }
+    lappend times $time
+    if {[dict exists $::chain_ends [string map {\\ {}} $pin]]} {
+      lappend ends $time
+    }
+  }
+  if {![llength $times]} {
+    error "cts: no tck arrival behind [$net getName]"
+  }
+  if {[llength $ends]} {
+    return [expr {[tcl::mathop::+ {*}$ends] / [llength $ends]}]
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Find the first and last register of each scan chain
+set_mode shift
+set chain_ends {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach pin [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only] {
+    lassign [split [get_full_name $pin] /] name terminal
+    if {$terminal eq "SCD"} {
+      dict set chain_ends "$name/CLK" $chain
+    }
+  }
+  foreach pin [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      dict set chain_ends [get_full_name $pin] $chain
+    }
+  }
+}
+puts "cts: scan chain ends [join [dict keys $chain_ends] {, }]"
+
+# Delay the early tck branches at their muxes
+# In shift the core registers see tck after the core trunk and the regional trees, while the
+# dco, sclk and launch registers sit right behind their muxes. Delay cells ahead of each of those
+# muxes bring it level with the mean of the core registers, which outnumber the rest by far.
+estimate_parasitics -placement
+set core_sinks [register_sinks [pin_net [dict get $test_muxes u_core_clock_mux] X]]
+set core_times [lsearch -all -inline -not -exact [lmap pin $core_sinks { shift_latency $pin }] {}]
+set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+puts [format "cts: %d core registers see tck at %.3f ns on average" [llength $core_times] $core_mean]
+
+# Each round takes the longest cell whose delay at the slow corner, less the tolerance, is
+# still under the gap.
+set tck_delays {
+  sg13g2_dlygate4sd3_1 0.6
+  sg13g2_dlygate4sd1_1 0.19
+  sg13g2_buf_2 0.095
+}
+set tck_tolerance 0.05
+set tck_delay_cells {}
+for {set round 1} {$round <= 20} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  set gaps {}
+  foreach unit {u_dco_clock_mux u_sclk_clock_mux u_launch_clock_mux} {
+    set mux [dict get $test_muxes $unit]
+    set gap [expr {$core_mean - [branch_arrival [pin_net $mux X]]}]
+    lappend gaps "$unit [format %.3f $gap]"
+    if {$gap <= $tck_tolerance} {
+      continue
+    }
+    foreach {master delay} $tck_delays {
+      if {$gap > $delay - $tck_tolerance} {
+        break
+      }
+    }
+    lassign [[$mux findITerm A1] getAvgXY] found x y
+    set name tck_[string map {u_ {} _clock_mux {}} $unit]_delay
+    set cell [insert_buffer -load_pins [get_pins [$mux getName]/A1] -buffer_cell $master \
+      -location [list [microns $x] [expr {[microns $y] + $row_height}]] -buffer_name $name -net_name $name]
+    lappend tck_delay_cells [$block findInst [get_full_name $cell]]
+    lappend tck_nets [[pin_net $mux A1] getName]
+    incr added
+  }
+  puts "cts: round $round tck gaps to the core mean [join $gaps {, }], $added cells added"
+  if {!$added} {
+    break
+  }
+}
+
+# Keep the tck routes as built
+detailed_placement
+foreach inst [concat $tck_cells $tck_delay_cells] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
+set_dont_touch [get_cells $fixed_muxes]
+foreach name $tck_nets {
+  set_dont_touch [get_nets $name]
+  [$block findNet $name] setSigType CLOCK
+}
+puts "cts: tck routes of [llength $tck_cells] $tck_buffer and [llength $tck_delay_cells] delay cells at [elapsed]"
+
 set_mode func
 estimate_parasitics -placement
 report_clock_skew -digits 3
