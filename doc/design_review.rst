@@ -97,3 +97,58 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - high
      - The correlation sees only the bucket's own two deconvolved samples, and taps that fall on a neighbor see 0. The deconvolution has already removed the neighbors' smear.
      - Model tests (uniform fill with a shifted pulse); ``workload`` (phase follows the generated arrival phase)
+   * - 18
+     - With 70 um bond pads and the seal-ring allowance outside the pad rows, a 1,980 um die holds 16 pad slots a side, against the 20 that the west side needs.
+     - high
+     - Bond pads sit outside every pad and the pad rows 140 um inside the die edge, so the die is pad-limited at 2,260 um.
+     - Floorplan check in CI (slots per side, bond pads, inset)
+   * - 19
+     - With the accumulators gated in IDLE, the last bank of a stopped run stalls on the stream after about 148 bytes, SPI reads of it are late, and status events in a gated register file are lost.
+     - high
+     - Each gate enable is an equation of run state, buckets in flight, host and stream needs and ``REGION_ON``; the register file and every status flag sit on the ungated branch.
+     - ``idle`` (stopped run's last bank streamed in full and read over SPI in IDLE)
+   * - 20
+     - If ``spi_cs_n`` high reset the request toggle and holding registers, a write whose ``spi_cs_n`` rises 10 ns after the last sclk rise could be lost or repeated.
+     - high
+     - Already held in the RTL: toggles and holding registers take ``rst_n`` only. The interface now says so.
+     - ``spi_reset`` (single-word writes with the shortest ``spi_cs_n`` hold, read back)
+   * - 21
+     - ``DRAIN_ACK`` named no bank, so an acknowledge that arrived just after a swap cleared the new bank, which had not been read.
+     - medium
+     - ``COMMAND`` bit 2 names the bank; an acknowledge for the other bank is ignored.
+     - ``spi_drain`` (acknowledge of the wrong bank leaves ``DUE`` set)
+   * - 22
+     - Outcomes were missing for a sticky set against its clear, a ``CONTROL`` write at a wrap, coefficient writes during a run, a burst read across a swap and ``STREAM_EN`` changes during a frame.
+     - medium
+     - Each has a row in the interface's table of requests that meet.
+     - ``access``, ``idle``, ``spi_drain``
+   * - 23
+     - The run-state machine left FILL with ``RUN`` cleared, losses of alignment in FILL and EMPTY, and the length of FILL and EMPTY undefined.
+     - medium
+     - The interface gives the full table of state changes; FILL and EMPTY last one turn.
+     - ``spi_reset`` (start and stop), ``faults``, ``resets``
+   * - 24
+     - A pipeline reset that kept the buckets-in-flight counts would make every later idle-bank read wait for ever.
+     - medium
+     - The pipeline reset clears the counts, ``DUE`` and any frame in progress, keeps ``IDLE_BANK`` and sets ``BROKEN`` in ACCUMULATE.
+     - ``resets`` (pipeline reset in mid-frame, first period after release correct)
+   * - 25
+     - With ``TAPS`` of 8 or more, bucket 255 needs bucket 1 of the next turn, so an input stop right after the swap leaves the old bank's last bucket unwritten.
+     - low
+     - None for ``TAPS`` = 6, where bucket 0 releases bucket 255 at the swap. A larger ``TAPS`` would need the window flushed on the input timeout.
+     - Not covered: ``TAPS`` stays 6
+   * - 26
+     - The dco insertion bound of 2.0 ns fails hold at the slow corner by up to 0.32 ns.
+     - low
+     - The plan bounds dco insertion at 1.8 ns; the built spine has 0.89 ns.
+     - Clock report and sign-off hold at every corner
+   * - 27
+     - The ``SRAM`` array supply ``VDDARRAY!`` was not in the power plan.
+     - low
+     - It joins VDD and is reached by the Metal5 macro straps.
+     - Sign-off grid and macros checks
+   * - 28
+     - A marker one bucket early gives marker errors in two successive turns and breaks the period, while one bucket late gives both in one turn.
+     - low
+     - None yet. The rule counts errors per turn; an error window centred on bucket 0 would treat both alike.
+     - Not covered; listed as a known weakness

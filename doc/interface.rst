@@ -482,7 +482,7 @@ Where requests meet
    * - ``RUN`` cleared and set again before the run has stopped
      - Only the value at each wrap counts.
    * - Any SPI access during ``rst_n``
-     - Nothing is accepted. The frame is ignored up to the next fall of ``spi_cs_n``.
+     - Nothing is accepted. A frame that has seen an sclk rise before ``rst_n`` rises is ignored up to the next fall of ``spi_cs_n``. A frame whose ``spi_cs_n`` fell during ``rst_n`` but whose first sclk rise comes after the release is either taken in full or ignored, never in part.
    * - SPI access during the pipeline reset
      - As in the reset table.
    * - Digitizer words during the receiver reset

@@ -136,6 +136,7 @@ module bbm_core
   logic [2*TAPS*12-1:0] coef;
   logic                 snap_arm;
   logic                 drain_ack;
+  logic                 drain_ack_bank;
 
   // Receiver enable in the dco domain
   logic rx_reset_dco;
@@ -510,6 +511,7 @@ module bbm_core
     .coef(coef),
     .snap_arm(snap_arm),
     .drain_ack(drain_ack),
+    .drain_ack_bank(drain_ack_bank),
     .run_state(run_state),
     .aligned(aligned),
     .idle_bank(idle_bank),
@@ -536,6 +538,7 @@ module bbm_core
     .cfg_stream_en(cfg_stream_en),
     .swap(swap),
     .drain_ack(drain_ack),
+    .drain_ack_bank(drain_ack_bank),
     .idle_bank(idle_bank),
     .idle_ready(idle_ready),
     .done_broken(done_broken),

@@ -25,6 +25,7 @@ module regfile #(
   // Commands
   output logic                 snap_arm,
   output logic                 drain_ack,
+  output logic                 drain_ack_bank,
   output logic                 overrun_status,
 
   // Status
@@ -125,9 +126,11 @@ module regfile #(
     if (!rst_n) begin
       snap_arm <= 1'b0;
       drain_ack <= 1'b0;
+      drain_ack_bank <= 1'b0;
     end else begin
       snap_arm <= command_write && reg_wdata[0];
       drain_ack <= command_write && reg_wdata[1];
+      drain_ack_bank <= reg_wdata[2];
     end
   end
 

@@ -14,6 +14,7 @@ module stream_tx
   input  logic        cfg_stream_en,
   input  logic        swap,
   input  logic        drain_ack,
+  input  logic        drain_ack_bank,
   input  logic        idle_bank,
   input  logic        idle_ready,
 
@@ -117,7 +118,7 @@ module stream_tx
         due <= 1'b0;
       else if (swap)
         due <= 1'b1;
-      else if (drain_ack || last_byte)
+      else if ((drain_ack && drain_ack_bank == idle_bank) || last_byte)
         due <= 1'b0;
     end
   end

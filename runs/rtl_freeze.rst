@@ -26,3 +26,16 @@ Synthesized size at the slow corner, from ``make synth`` at commit 6174837 with 
      - 559,873 um2
 
 The outline follows from these figures: a core of 1,509.6 x 1,512.0 um at 51.9% starting utilization inside a pad-limited die of 2,260 um square (runs/place_trial.rst).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Check
+   * - ``COMMAND.DRAIN_ACK`` names the bank in bit 2, and an acknowledge for the other bank is ignored (``regfile``, ``stream_tx``)
+     - Design review case 21: a late acknowledge after a swap cleared the new bank, which had not been read, and no overrun followed.
+     - Bench ``spi_drain`` writes an acknowledge for the wrong bank and checks that ``DUE`` stays set.

@@ -74,6 +74,7 @@ module stream_tx_tb #(
     .cfg_stream_en(cfg_stream_en),
     .swap(swap),
     .drain_ack(drain_ack),
+    .drain_ack_bank(idle_bank),
     .idle_bank(idle_bank),
     .idle_ready(idle_ready),
     .done_broken(done_broken),
