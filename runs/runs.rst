@@ -51,3 +51,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 186 (TopVia2, deck)
      - 622,882
+   * - Second full sign-off, SIGNOFF PASS (runs/signoff_pass.rst)
+     - 5883ae3
+     - GDS, sign-off
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 0
+     - 619,355
