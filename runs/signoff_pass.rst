@@ -60,6 +60,7 @@ make netlist-checks CHECK_STAGE=final CHECK_DB=build/final/final.odb CHECK_SPEF=
    scan: chain 0: 8684 samples match the input 2076 cycles earlier
    scan: chain 1: 8672 samples match the input 2088 cycles earlier
    scan: chain 2: 10395 samples match the input 365 cycles earlier
+   run_xcheck: netlist in the simulator passed in 0.4 s (exit code 0)
    power: idle standard-cell power 3.813 mW is 9.51% of 40.109 mW at full load, limit 15%
 
 The broken copies (a chain cut, a flop without reset, thin activity windows) failed as they must.
