@@ -165,6 +165,21 @@ The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap,
 
 Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. A marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker.
 
+A marker one bucket off its place. Turns are judged from wrap to wrap of the chip's own counter, so a marker one bucket early and one bucket late are not treated alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Marker
+     - Outcome
+   * - One bucket early, once (on bucket 255)
+     - The marker on bucket 255 is an error in the turn that it ends, and bucket 0 without the marker is an error in the next turn. Two turns in a row make the chip unaligned at that bucket 0. It discards buckets up to the next marker and realigns there. In ``ACCUMULATE`` the period in progress is broken, as for any loss of alignment.
+   * - One bucket late, once (on bucket 1)
+     - Bucket 0 without the marker and the marker on bucket 1 are errors in the same turn. ``MARK_ERR`` sets, the chip stays aligned and a period in progress goes on. Its buckets are counted as before, and bit 5 of its frame header is set.
+
+Both outcomes are kept as built. Treating them alike needs an error window centred on bucket 0, a change to run control after the RTL freeze. Neither case puts a bucket into a sum under a wrong index: the early marker costs the period in progress, which ``BROKEN`` reports, and the late one is reported by ``MARK_ERR``. A marker that stays one bucket off makes the chip unaligned after two turns in either direction.
+
 Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn.
 
 .. list-table::
@@ -459,6 +474,8 @@ Resets
    * - sclk
      - ``spi_cs_n`` high
      - The frame logic (bit counter, shift register and ``spi_miso``) is held in reset. The request toggle and the holding registers are reset by ``rst_n`` only, so ``spi_cs_n`` may rise 10 ns after the last sclk rise of a write. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``. Start the first frame at least 100 ns after ``rst_n`` rises, while the core sees ``spi_cs_n`` high.
+
+Release after ``rst_n``. Each domain leaves reset on its own clock through a two-stage synchronizer. In the dco domain the receiver enable passes one more two-stage synchronizer, so the first word that enters the FIFO is the one on the pins at the fifth rising edge of ``dig_dco`` after ``rst_n`` rises, and every word before it is dropped. An edge that comes within the recovery time of the rise of ``rst_n`` may or may not count, so a receiver on the board should allow one edge more. After ``CONTROL.RX_RESET`` is cleared, the first word taken is on the pins at the third to fourth ``dig_dco`` rise after the write reaches the register.
 
 Where requests meet
 -------------------
