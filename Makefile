@@ -12,11 +12,8 @@ FUNC_SDC := constraints/func.sdc
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Files in flow/ other than the stage scripts and the picture are shared by every stage
-STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/picture.tcl flow/check_floorplan.py \
-  flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/clock_report.tcl flow/backend.mk \
-  flow/power_ratio.tcl flow/views.tcl flow/views.mk
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
+# Scripts that the floorplan and placement stages source besides their own
+FLOW_SHARED := flow/common.tcl flow/macros.tcl flow/pads.tcl flow/pdn.tcl flow/scan.tcl flow/settings.tcl
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -28,7 +25,7 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 
 .PHONY: all synth floorplan place picture equiv equiv-synth equiv-place early early-synth \
-        check-floorplan bench model signoff clean FORCE
+        check-floorplan check-floorplan-final bench model signoff clean FORCE
 
 all: place
 
@@ -123,6 +120,23 @@ check-floorplan: $(PLACE_DB)
 	  echo "check-floorplan: tests/cases/floorplan/bad_floorplan.def fails as it must ($$(grep -c ': FAIL' $(BUILD)/bad_floorplan.log) findings)"; \
 	fi
 
+# Floorplan, scan and layer checks of the routed chip
+# A copy of the final DEF with signal wiring and a stray supply on TopMetal2 must fail on exactly
+# those findings and no others.
+LAYERS_BAD_DIR := $(BUILD)/check/bad_layers
+
+check-floorplan-final: final
+	python3 flow/check_floorplan.py $(FINAL_DEF)
+	python3 tests/cases/floorplan/bad_layers.py $(FINAL_DEF) $(LAYERS_BAD_DIR)
+	@if python3 flow/check_floorplan.py $(LAYERS_BAD_DIR)/bad_layers.def > $(LAYERS_BAD_DIR)/check.log; then \
+	  echo "check-floorplan-final: $(LAYERS_BAD_DIR)/bad_layers.def passed, see $(LAYERS_BAD_DIR)/check.log"; exit 1; \
+	elif ! diff <(sort $(LAYERS_BAD_DIR)/expected.txt) \
+	    <(grep ': FAIL' $(LAYERS_BAD_DIR)/check.log | grep -v ' problems in ' | sort) > $(LAYERS_BAD_DIR)/diff.txt; then \
+	  echo "check-floorplan-final: the bad layers did not fail as expected, see $(LAYERS_BAD_DIR)/diff.txt"; exit 1; \
+	else \
+	  echo "check-floorplan-final: bad_layers.def fails as it must:"; grep ': FAIL' $(LAYERS_BAD_DIR)/check.log; \
+	fi
+
 # Bench and model
 bench:
 	signoff run $(CONFIG) --only design,bench
@@ -131,7 +145,9 @@ model:
 	python3 -m pytest -q tests/test_model.py
 
 # Whole sign-off from the routed chip, then the project's own checks of the final netlist
+# The own clock and layout checks come first, since they take seconds.
 signoff: gds clock-report
+	$(MAKE) check-clock check-clock-bad check-floorplan-final
 	signoff run $(CONFIG)
 	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef
 
@@ -143,3 +159,4 @@ FORCE:
 include flow/backend.mk
 include flow/views.mk
 include tests/own.mk
+include flow/paths.mk

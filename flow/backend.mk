@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/shift.sdc
 BACKEND_SHARED := flow/common.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk
 GDS_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
-.PHONY: cts route final gds clock-report clean-backend
+.PHONY: cts route final gds clock-report check-clock check-clock-bad trunk-doc clean-backend
 
 # Clock tree and timing repair
 CTS_INPUTS := $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(BACKEND_SHARED)
@@ -69,8 +69,39 @@ CLOCK_RUN := for corner in $(CLOCK_CORNERS); do \
   env BBM_IN=$(CLOCK_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(CLOCK_DIR)/$(CLOCK_STAGE) BBM_CORNER=$$corner \
   BBM_THREADS=$(THREADS) $(PNR) -exit flow/clock_report.tcl || exit 1; done
 
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(addprefix $(CLOCK_DIR)/$(CLOCK_STAGE)/clock_$(corner),.txt .json))
+
 clock-report: $(CLOCK_DB)
-	$(call stage,$(CLOCK_DIR)/$(CLOCK_STAGE),$(CLOCK_INPUTS),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(CLOCK_STAGE)/clock_$(corner).txt),$(CLOCK_RUN))
+	$(call stage,$(CLOCK_DIR)/$(CLOCK_STAGE),$(CLOCK_INPUTS),$(CLOCK_REPORTS),$(CLOCK_RUN))
+
+# Clock targets of the specification, judged at the slow corner
+CLOCK_REPORT_DIR := $(CLOCK_DIR)/$(CLOCK_STAGE)
+
+check-clock: clock-report
+	python3 flow/check_clock.py $(CLOCK_REPORT_DIR)
+
+# Copies of the reports that the clock check must refuse, each for its own reason
+CLOCK_BAD_DIR := $(CLOCK_DIR)/bad
+
+check-clock-bad: clock-report
+	python3 tests/cases/clock/make_bad.py $(CLOCK_REPORT_DIR) $(CLOCK_BAD_DIR)
+	@cases=$$(cat $(CLOCK_BAD_DIR)/cases.txt); [ -n "$$cases" ] || { echo "check-clock-bad: no cases"; exit 1; }; \
+	for case in $$cases; do \
+	  reason=$$(cat $(CLOCK_BAD_DIR)/$$case/reason.txt); \
+	  if python3 flow/check_clock.py $(CLOCK_BAD_DIR)/$$case > $(CLOCK_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "check-clock-bad: $$case passed, see $(CLOCK_BAD_DIR)/$$case.log"; exit 1; \
+	  elif ! grep -qF -- "FAIL $$reason" $(CLOCK_BAD_DIR)/$$case.log || ! grep -q "FAIL 1 problems" $(CLOCK_BAD_DIR)/$$case.log; then \
+	    echo "check-clock-bad: $$case did not fail on '$$reason' alone, see $(CLOCK_BAD_DIR)/$$case.log"; exit 1; \
+	  else \
+	    echo "check-clock-bad: $$case fails as it must: $$(grep -m 1 -F -- "FAIL $$reason" $(CLOCK_BAD_DIR)/$$case.log)"; \
+	  fi; \
+	done
+
+# Trunk plan as built, written from the clock report of a named run
+# make trunk-doc RUN=name COMMIT=hash
+trunk-doc: clock-report
+	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then echo "trunk-doc: give RUN=run name and COMMIT=commit"; exit 1; fi
+	python3 flow/trunk_doc.py $(CLOCK_REPORT_DIR) --run "$(RUN)" --commit "$(COMMIT)" --out doc/trunk.rst
 
 clean: clean-backend
 

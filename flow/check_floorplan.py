@@ -116,7 +116,7 @@ def read_lef(paths):
         for match in re.finditer(r"^\s*MACRO\s+(\S+)[ \t]*$(.*?)^\s*END\s+\1\b", text, re.S | re.M):
             name, body = match.group(1), match.group(2)
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"\bCLASS\s+([A-Z]+)", body)
+            kind = re.search(r"\bCLASS\s+([A-Z]+)(?:\s+([A-Z]+))?", body)
             pins = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\S+", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
@@ -126,8 +126,15 @@ def read_lef(paths):
                     "width": float(size.group(1)),
                     "height": float(size.group(2)),
                     "class": kind.group(1) if kind else "CORE",
+                    "subclass": kind.group(2) if kind else None,
                     "pins": pins,
                 }
+        for match in re.finditer(r"^\s*LAYER\s+(\S+)[ \t]*$(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            kind = re.search(r"^\s*TYPE\s+(\w+)", match.group(2), re.M)
+            if kind:
+                masters["layer:" + match.group(1)] = kind.group(1)
+        for match in re.finditer(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
+            masters["via:" + match.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M))
     return masters
 
 
@@ -143,6 +150,19 @@ def def_statements(text, section):
         if words and words[0] == "-":
             statements.append(words[1:])
     return statements
+
+
+def via_after(words, cursor, keywords):
+    """Name of the via placed at the point that ends just before cursor, if any."""
+    if cursor < len(words) and words[cursor] == "MASK":
+        cursor += 2
+    if cursor < len(words) and words[cursor] not in keywords and re.match(r"[A-Za-z_]", words[cursor]):
+        return words[cursor]
+    return None
+
+
+WIRE_KEYWORDS = {"(", ")", "NEW", "+", ";", "RECT", "VIRTUAL", "MASK", "DO", "BY", "STEP", "SHAPE", "STYLE",
+                 "TAPER", "TAPERRULE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD", "POLYGON"}
 
 
 def points(words):
@@ -176,10 +196,22 @@ def read_def(path):
         "nets": {},
         "special": {},
         "special_connections": {},
+        "special_use": {},
+        "special_vias": {},
+        "vias": {},
     }
     for row in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, orient, count_x, count_y, step_x, step_y = row.groups()
         layout["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x), int(count_y), int(step_x) / scale, int(step_y) / scale))
+
+    for words in def_statements(text, "VIAS") or []:
+        layers = set()
+        for index, word in enumerate(words):
+            if word == "LAYERS":
+                layers.update(words[index + 1:index + 4])
+            elif word in ("RECT", "POLYGON") and index + 1 < len(words):
+                layers.add(words[index + 1])
+        layout["vias"][words[0]] = layers
 
     components = def_statements(text, "COMPONENTS")
     if components is None:
@@ -226,6 +258,7 @@ def read_def(path):
         connections = []
         layers = set()
         wires = []
+        vias = set()
         index = 1
         while index < len(words) and words[index] == "(":
             connections.append((words[index + 1], words[index + 2]))
@@ -243,14 +276,19 @@ def read_def(path):
                         y = words[cursor + 2]
                         last = [last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)]
                         coordinates.append((last[0] / scale, last[1] / scale))
-                        cursor += 4
+                        cursor = words.index(")", cursor) + 1
+                        via = via_after(words, cursor, WIRE_KEYWORDS)
+                        if via:
+                            vias.add(via)
+                    elif words[cursor] in ("RECT", "VIRTUAL"):
+                        cursor = words.index(")", cursor) + 1
                     else:
                         cursor += 1
                 wires.append((layer, coordinates))
                 index = cursor
             else:
                 index += 1
-        layout["nets"][name] = {"connections": connections, "layers": layers, "wires": wires}
+        layout["nets"][name] = {"connections": connections, "layers": layers, "wires": wires, "vias": vias}
 
     for words in def_statements(text, "SPECIALNETS") or []:
         name = words[0]
@@ -261,10 +299,19 @@ def read_def(path):
             index += 4
         layout["special_connections"][name] = connections
         layers = set()
+        vias = set()
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
                 layers.add(words[index + 1])
+            elif word in ("RECT", "POLYGON") and index > 0 and words[index - 1] == "+" and index + 1 < len(words):
+                layers.add(words[index + 1])
+            elif word == ")":
+                via = via_after(words, index + 1, WIRE_KEYWORDS)
+                if via:
+                    vias.add(via)
         layout["special"][name] = layers
+        layout["special_vias"][name] = vias
+        layout["special_use"][name] = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
     return layout
 
 
@@ -346,6 +393,8 @@ class Checker:
         cell_area = 0.0
         macro_area = 0.0
         for name, component, master in self.placed_components(("CORE", "BLOCK")):
+            if master.get("subclass") == "SPACER":
+                continue
             area = master["width"] * master["height"]
             if master["class"] == "BLOCK":
                 macro_area += area
@@ -793,6 +842,10 @@ class Checker:
             above = net["layers"] - set(signal_layers)
             if above:
                 self.fail(f"net {name} is wired on {' '.join(sorted(above))}")
+            for via in sorted(net["vias"]):
+                above = self.via_metals(via) - set(signal_layers)
+                if above:
+                    self.fail(f"net {name} has a via {via} to {' '.join(sorted(above))}")
         for name, pins in self.layout["pins"].items():
             for pin in pins:
                 if pin["use"] in ("POWER", "GROUND"):
@@ -800,9 +853,27 @@ class Checker:
                 for layer, _ in pin["shapes"]:
                     if layer not in signal_layers:
                         self.fail(f"port {name} has a pin on {layer}")
+        routed = sum(1 for net in self.layout["nets"].values() if net["wires"])
+        kinds = set().union(*(net["vias"] for net in self.layout["nets"].values()))
+        progress(f"{routed} routed signal nets, {len(kinds)} kinds of via on them")
         for name, layers in self.layout["special"].items():
-            if supply_top in layers and name not in ("VDD", "VSS"):
+            metals = {layer for layer in layers if self.masters.get("layer:" + layer, "ROUTING") == "ROUTING"}
+            for via in self.layout["special_vias"][name]:
+                metals |= self.via_metals(via)
+            if supply_top in metals and name not in ("VDD", "VSS"):
                 self.fail(f"special net {name} uses {supply_top}")
+            if self.layout["special_use"][name] not in ("POWER", "GROUND") and metals - set(signal_layers):
+                self.fail(f"special signal net {name} is wired on {' '.join(sorted(metals - set(signal_layers)))}")
+
+    def via_metals(self, via):
+        """Routing layers that a via of the DEF or the LEF joins."""
+        if via in self.layout["vias"]:
+            layers = self.layout["vias"][via]
+        elif "via:" + via in self.masters:
+            layers = self.masters["via:" + via]
+        else:
+            raise Unreadable(f"via {via} is defined in neither the DEF nor the LEF")
+        return {layer for layer in layers if self.masters.get("layer:" + layer) == "ROUTING"}
 
 
 def glob_pattern(pattern):
