@@ -14,6 +14,11 @@ SIM := poppy sim
 # Equivalence
 EQUIV := eqcheck
 
+# Parasitic extraction of the routed chip
+# The router's own extractor gives 4.3% more capacitance than sign-off's from the same rules
+# (tools/logs/extraction.txt), so the hand-off parasitics come from OpenROAD's.
+EXTRACT := openroad -no_init -no_splash -threads $(THREADS) -exit
+
 # Pictures of a layout
 VIEW := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -21,6 +26,8 @@ VIEW := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # The first Liberty file sets the units and the memories come last.
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
