@@ -146,10 +146,10 @@ model:
 
 # Whole sign-off from the routed chip, then the project's own checks of the final netlist
 # The own clock and layout checks come first, since they take seconds.
-signoff: gds clock-report
+signoff: gds extract clock-report
 	$(MAKE) check-clock check-clock-bad check-floorplan-final
 	signoff run $(CONFIG)
-	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef
+	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(EXTRACT_DIR)/typ.spef
 
 clean: clean-backend
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
@@ -160,3 +160,4 @@ include flow/backend.mk
 include flow/views.mk
 include tests/own.mk
 include flow/paths.mk
+include tests/handoff/handoff.mk

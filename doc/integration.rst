@@ -14,7 +14,7 @@ You build the views from the repository root with::
 
     make handoff
 
-``make views`` writes every view but the layout stream. ``make handoff`` also streams the layout if needed, copies the GDS and writes ``manifest.txt`` with the size and SHA-256 sum of every file. Both run the flow up to the final stage first. Each group of views is built again only when the content of its inputs changes, and its log is kept in ``build/views/GROUP/log.txt`` (``layout``, ``slow``, ``typ``, ``fast`` and ``handoff``). Set ``BUILD`` to write elsewhere than ``build/``. A view that cannot be written stops make with an error.
+``make views`` writes every view but the layout stream. ``make handoff`` also streams the layout if needed, copies the GDS and writes ``manifest.txt`` with the size and SHA-256 sum of every file. Both run the flow up to the final stage first. Each group of views is built again only when the content of its inputs changes, and its log is kept in ``build/views/GROUP/log.txt`` (``layout``, ``slow``, ``typ``, ``fast`` and ``handoff``). Set ``BUILD`` to write elsewhere than ``build/``. Note that the record of each stage includes its command line, so a copy of ``build/`` under another name, or another ``THREADS``, runs every stage from synthesis again. The hand-off run did so and gave the same final DEF, netlist and SPEF files, byte for byte, and a layout stream that differs only in its time stamps. A view that cannot be written stops make with an error.
 
 Every file lands in ``build/handoff/``.
 
@@ -43,18 +43,120 @@ Every file lands in ``build/handoff/``.
    * - ``manifest.txt``
      - Size in bytes, SHA-256 sum and name of each view.
 
-The abstract closes every layer that the layout uses over the whole die, since nothing may route across the chip. Each signal pin is the TopMetal1 shape of its bond pad. The supply pins hold the TopMetal1 shapes of their bond pads and, besides them, the supply terminals that the layout has inside the pad cells.
+The layout stream has the single top cell ``bbm_chip``. Its boundary shape (layer 189/4) lies on the die outline, so its extent is that of the abstract, 0 to 2,260 um on both axes. The stream carries the time at which it was written, so its sum in ``manifest.txt`` changes each time the layout is streamed, even when nothing else does.
+
+The abstract closes every layer that the layout uses over the whole die, the pins' own layer included, since nothing may route across the chip. Each signal pin is the TopMetal1 shape of its bond pad. The supply pins hold the TopMetal1 shapes of their bond pads and, besides them, the supply terminals that the layout has inside the pad cells. No pin is drawn on TopMetal2, where the bond wire lands in the passivation opening, so the pins give the places of the bond pads and no routing access.
 
 The timing models are written with one corner loaded in each session, so that each file has the delays of its own corner. Their constraints are those of ``bbm_chip_func.sdc`` without the ``set_driving_cell`` line, so the arcs contain no board driver and you apply your own. Note the following when you use them:
 
-- They cover the ``func`` mode only. The ``shift`` mode has no model.
+- They cover the ``func`` mode only. The ``shift`` mode has no model. ``tck``, ``scan_in``, ``scan_en`` and ``test_mode`` have no arcs, and ``scan_out`` has no timing group at all.
+- The model holds no generated clock. To time the stream, declare ``str_clk`` as a generated clock on the chip's ``str_clk`` pin from ``core_clk`` with the edges 3, 7 and 11, and set your clocks propagated. Its latency then comes from the model's ``str_clk`` arcs.
+- The chip launches ``str_clk``, ``str_data`` and ``str_frame`` on rising ``core_clk`` edges (``str_clk`` on the falling edge of the core/2 launch clock). The model writer puts the arcs of ``str_clk`` on the falling ``core_clk`` edge, which would shift ``str_clk`` by half a core period against the data, so ``make handoff`` rewrites those arcs to the rising edge and prints how many it changed.
+- The model cannot tell that ``str_data`` and ``str_frame`` change only on every other ``core_clk`` edge. A hold check of the stream against ``str_clk`` is therefore one core period (7.505 ns) too pessimistic.
 - The two-cycle setup from ``spi_cs_n`` to the sclk fall is left out, so the model checks ``spi_cs_n`` against a single sclk cycle, which is tighter than the SDC.
 - Every output pin carries the pad's own capacitance limit, which lies below the 10 pF board load: 2.10 pF at slow, 4.21 pF at typical and 6.50 pF at fast (hand-off run, ``build/handoff/*.lib``). The delay tables reach 15 pF, so the delays at 10 pF lie inside the tables, while a limit check on the model reports 10 pF as a violation.
 - ``IOVDD`` is mapped to the pad library's voltage of the corner (3.0, 3.3 and 3.6 V) and ``VDD`` to the core voltage.
+- The models hold no leakage or internal power, and their ``area`` of 2,964,823 um\ :sup:`2` is not the die's 5,107,600 um\ :sup:`2`.
 
-The SPEF files come from one extraction with the kit's nominal rules. The capacitance is scaled by 1.12 at slow and 0.88 at fast, the spread that sign-off gives those rules, and is written out in the values with ``*C_UNIT 1 PF``. Resistance is not scaled. The 47 nets between a bond pad and its pad carry no parasitics, because the two cells join by abutment and have no wire between them. The SPEF files use the net and instance names of the netlist, so you read ``bbm_chip.v``, the SPEF of a corner and the SDC of a mode together. Read the SDC after the netlist and add ``set_propagated_clock [all_clocks]``, as sign-off does on the routed chip.
+The SPEF files come from one extraction of the final DEF with the kit's nominal rules, by the same extractor and with the same via resistance as sign-off (``make extract``, into ``build/extract/``). The capacitance is scaled by 1.12 at slow and 0.88 at fast, the spread that sign-off gives those rules, and is written out in the values with ``*C_UNIT 1 PF``. Resistance is not scaled. The 47 nets between a bond pad and its pad carry no parasitics, because the two cells join by abutment and have no wire between them. Nor do the 128 outputs without a load, the ``B_DOUT`` pins of the four dual-port memories. The SPEF files use the net and instance names of the netlist, so you read ``bbm_chip.v``, the SPEF of a corner and the SDC of a mode together. Read the SDC after the netlist and add ``set_propagated_clock [all_clocks]``, as sign-off does on the routed chip.
 
-Both netlists leave out the row fill cells. They keep the pads, the corner and I/O filler cells and the 63 ``bondpad_70x70`` instances. The bond pads of supply pads appear in ``bbm_chip.v`` with their pin tied to a constant, because that pin is a signal pin on a supply net. The kit has no Verilog model of ``bondpad_70x70``, so give it an empty module of your own, or drop its instances, when you simulate the netlist.
+Both netlists leave out the row fill cells. They keep the pads, the corner and I/O filler cells and the 63 ``bondpad_70x70`` instances. The bond pads of supply pads appear in ``bbm_chip.v`` with their pin tied to a constant, because that pin is a signal pin on a supply net. The kit has no Verilog model of ``bondpad_70x70``, so give it an empty module of your own, or drop its instances, when you simulate the netlist. The kit's pad Liberty has no cell for the bond pad, the corner cells or the I/O fillers either, so a timer links those instances as empty boxes, which is harmless since none of them lies on a timed path.
+
+Reading the views back
+----------------------
+
+You read the views back as a user of the chip would with::
+
+    make handoff-check
+
+Run it after ``make handoff``. It compares with the sign-off run's figures in ``build/signoff/bbm_chip/report.json`` (``HANDOFF_REFERENCE`` names another). Its logs and ``results.json`` land in ``build/check/handoff/``. It fails on a missing view, a report that it cannot read, or a mismatch in any part, and takes about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Part
+     - What is read and checked
+   * - manifest
+     - Every view is listed in ``manifest.txt`` with its size and SHA-256 sum, and nothing else is.
+   * - netlist
+     - ``bbm_chip.v``, the SPEF of a corner and the SDC of a mode in OpenSTA, one mode and corner in each session, with ``set_propagated_clock [all_clocks]``. Each is timed twice: with the standard-cell Liberty that sign-off reads (the flow platform's copy, revision 0.1.3), and with the kit's own (revision 0.1.4), which you take. The worst setup and hold slack of ``func`` at slow, typical and fast and of ``shift`` at slow and fast must lie within 5 ps of sign-off's with the first, and within 25 ps with the second. Every driver must have parasitics, except on the 47 bond pad nets and the 128 nets without a load.
+   * - model
+     - The abstract and the model of a corner, with the kit's standard cells, under a board top of four registers around one ``bbm_chip`` instance (``tests/handoff/model_top.v``). The die is placed on the board and the registers beside it, and a path into and out of the model on the digitizer, stream and SPI interfaces is timed at each corner. Every pin of the abstract must be a pin of the model with the same direction, and the reverse, and the stream outputs must be launched on the rising ``core_clk`` edge.
+   * - layout
+     - The bond pad list against the netlist (bond pad, pad, pad cell and net), against the ports (one bond pad for each signal, at least one for each supply) and against the abstract (a 70 um pin square on every bond pad centre). The top cell of the layout stream, and its extent against the abstract's size and the bond pads.
+
+With the Liberty that sign-off reads, the views give sign-off's slacks to the picosecond, so the netlist, the parasitics and the constraints hold nothing that sign-off did not time. The kit's revision of the standard-cell Liberty is slower on the worst paths by up to 20 ps at slow, which the wider tolerance of 25 ps covers. That is 20% of the smallest hold slack (0.128 ns at fast), and it keeps any larger change in the views from passing unseen.
+
+These are the slacks of the read-back run ``handoff-check`` on the database of the sign-off run named in the README, against that run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, sign-off
+     - Setup, read back (sign-off Liberty / kit Liberty)
+     - Hold, sign-off
+     - Hold, read back (sign-off Liberty / kit Liberty)
+   * - ``func``, slow
+     - +0.433 ns
+     - +0.433 / +0.414 ns
+     - +0.386 ns
+     - +0.386 / +0.372 ns
+   * - ``func``, typical
+     - +0.833 ns
+     - +0.833 / +0.813 ns
+     - +0.218 ns
+     - +0.218 / +0.214 ns
+   * - ``func``, fast
+     - +0.996 ns
+     - +0.996 / +0.981 ns
+     - +0.128 ns
+     - +0.128 / +0.120 ns
+   * - ``shift``, slow
+     - +6.789 ns
+     - +6.789 / +6.772 ns
+     - +0.386 ns
+     - +0.386 / +0.372 ns
+   * - ``shift``, fast
+     - +5.617 ns
+     - +5.617 / +5.605 ns
+     - +0.128 ns
+     - +0.128 / +0.120 ns
+
+So expect up to 20 ps less slack than sign-off states when you time the chip with the kit's Liberty files.
+
+The model read-back of the same run placed the die 100 um in from the corner of a 2,660 x 2,660 um board, with the four registers beside it, and timed these slacks. They belong to this board and are no budget for yours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow, setup / hold
+     - Typical, setup / hold
+     - Fast, setup / hold
+   * - board register on ``dig_dco`` into ``dig_data[0]``
+     - +5.478 / +1.736 ns
+     - +6.973 / +1.143 ns
+     - +7.713 / +0.764 ns
+   * - ``str_frame`` into a board register on ``str_clk``
+     - +6.642 / +0.039 ns
+     - +6.827 / -0.128 ns
+     - +6.927 / -0.184 ns
+   * - board register on ``spi_sclk`` into ``spi_mosi``
+     - +45.772 / +0.717 ns
+     - +47.310 / +0.439 ns
+     - +48.153 / +0.271 ns
+   * - ``spi_miso`` into a board register on ``spi_sclk``
+     - +19.097 / +30.116 ns
+     - +21.400 / +27.845 ns
+     - +22.565 / +26.754 ns
+
+The negative hold of ``str_frame`` is the pessimism noted above. The next change of ``str_frame`` comes one core period later than the model assumes, which gives +7.32 ns at fast. All 51 pins agree between abstract and model at every corner, and the 10 stream outputs are launched on the rising ``core_clk`` edge. On a model written before ``make handoff`` rewrote the ``str_clk`` arcs, this part fails on ``str_clk``, and the generated clock on ``str_clk`` gets no latency from the model.
+
+The layout part found the 63 bond pads of the list in ``bbm_chip_power.v`` on the same nets and pad cells, one for each of the 47 signal ports and 4 for each supply, each centred on a 70 um pin square of the abstract. The layout stream has the top cell ``bbm_chip`` alone and spans (0, 0) to (2,260, 2,260) um, the abstract's size. ``manifest.txt`` lists the 13 views with matching sizes and sums.
+
+``make handoff-check-bad`` writes broken copies of the views with ``tests/cases/handoff/break_views.py`` and requires each to fail in the part that reads it: the abstract without ``spi_miso``, the typical SPEF cut short at a net, the ``shift`` SDC missing, the fast model with ``spi_mosi`` as an output, the typical model with ``str_clk`` on the falling edge, the bond pad list with two nets swapped, a layout stream with another top cell, and a manifest with a wrong sum. All eight fail as they must.
 
 Die, pad ring and bond pads
 ---------------------------

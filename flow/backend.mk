@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/shift.sdc
 BACKEND_SHARED := flow/common.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk
 GDS_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
-.PHONY: cts route final gds clock-report check-clock check-clock-bad trunk-doc clean-backend
+.PHONY: cts route final extract gds clock-report check-clock check-clock-bad trunk-doc clean-backend
 
 # Clock tree and timing repair
 CTS_INPUTS := $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(BACKEND_SHARED)
@@ -47,6 +47,17 @@ final: $(FINAL_DB)
 
 $(FINAL_DB): $(ROUTE_DB) FORCE
 	$(call stage,$(FINAL_DIR),$(FINAL_INPUTS),$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),$(FINAL_RUN))
+
+# Parasitics of every corner
+EXTRACT_DIR := $(BUILD)/extract
+EXTRACT_SPEFS := $(EXTRACT_DIR)/slow.spef $(EXTRACT_DIR)/typ.spef $(EXTRACT_DIR)/fast.spef
+EXTRACT_INPUTS := $(FINAL_DEF) $(FINAL_DIR)/views.txt flow/extract.tcl tools/tools.mk
+EXTRACT_RUN := env BBM_DEF=$(FINAL_DEF) BBM_VIEWS=$(FINAL_DIR)/views.txt BBM_OUT=$(EXTRACT_DIR) $(EXTRACT) flow/extract.tcl
+
+extract: $(EXTRACT_DIR)/typ.spef
+
+$(EXTRACT_DIR)/typ.spef: $(FINAL_DB) FORCE
+	$(call stage,$(EXTRACT_DIR),$(EXTRACT_INPUTS),$(EXTRACT_SPEFS),$(EXTRACT_RUN))
 
 # Layout stream
 # The merge writes into the final folder, next to the DEF that sign-off reads, so it keeps a stamp
@@ -106,4 +117,4 @@ trunk-doc: clock-report
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/gds $(CLOCK_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EXTRACT_DIR) $(BUILD)/gds $(CLOCK_DIR)

@@ -2,9 +2,9 @@
 
 PATHS_DIR := $(BUILD)/paths
 FILL_DIR := $(BUILD)/fill_coupling
-PATHS_SLOW_SPEF ?= $(FINAL_DIR)/slow.spef
-PATHS_TYP_SPEF ?= $(FINAL_DIR)/$(TOP).spef
-PATHS_FAST_SPEF ?= $(FINAL_DIR)/fast.spef
+PATHS_SLOW_SPEF ?= $(EXTRACT_DIR)/slow.spef
+PATHS_TYP_SPEF ?= $(EXTRACT_DIR)/typ.spef
+PATHS_FAST_SPEF ?= $(EXTRACT_DIR)/fast.spef
 PATHS_REFERENCE ?= $(BUILD)/signoff/$(TOP)/report.json
 PATHS_CASES := tests/cases/paths
 

@@ -25,9 +25,9 @@ views-layout: $(FINAL_DB)
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_typ := typ_1p20V_25C
 CORNER_NAME_fast := fast_1p32V_m40C
-CORNER_SPEF_slow := $(FINAL_DIR)/slow.spef
-CORNER_SPEF_typ := $(FINAL_DIR)/$(TOP).spef
-CORNER_SPEF_fast := $(FINAL_DIR)/fast.spef
+CORNER_SPEF_slow := $(EXTRACT_DIR)/slow.spef
+CORNER_SPEF_typ := $(EXTRACT_DIR)/typ.spef
+CORNER_SPEF_fast := $(EXTRACT_DIR)/fast.spef
 
 corner_liberty = $(HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).lib
 corner_spef = $(HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).spef
@@ -36,7 +36,7 @@ corner_run = env BBM_VIEW=$(1) BBM_IN=$(FINAL_DB) BBM_SDC=$(FUNC_SDC) BBM_SPEF=$
   BBM_HANDOFF=$(HANDOFF_DIR) BBM_OUT=$(VIEWS_DIR)/$(1) BBM_TOP=$(TOP) \
   BBM_THREADS=$(THREADS) $(PNR) -exit flow/views.tcl
 
-$(VIEW_CORNERS:%=views-%): views-%: $(FINAL_DB)
+$(VIEW_CORNERS:%=views-%): views-%: $(FINAL_DB) extract
 	$(call stage,$(VIEWS_DIR)/$*,$(VIEW_INPUTS) $(CORNER_SPEF_$*),$(call corner_liberty,$*) $(call corner_spef,$*),$(call corner_run,$*))
 
 # Layout stream and list of the views

@@ -229,10 +229,31 @@ if {$view eq "layout"} {
   if {$count != 1} {
     error "views: $liberty has no IOVDD voltage map"
   }
+  puts "views: $library with IOVDD at $volts.$decimals V"
+
+  # Put the stream clock on the core clock edge that launches it
+  # str_clk toggles on the falling edge of the core/2 launch clock, which is a rising edge of
+  # core_clk. The model writer keeps the register's own edge and writes falling_edge arcs, so a
+  # reader would place str_clk half a core period away from str_data and str_frame.
+  set forwarded_clock str_clk
+  if {![regexp -indices "\n\\s*pin\\(\"$forwarded_clock\"\\)" $text found]} {
+    error "views: $liberty has no pin $forwarded_clock"
+  }
+  set start [lindex $found 0]
+  if {![regexp -indices -start [expr {$start + 1}] {\n\s*(pin|bus)\(} $text found]} {
+    error "views: $liberty ends inside pin $forwarded_clock"
+  }
+  set end [expr {[lindex $found 0] - 1}]
+  set group [string range $text $start $end]
+  set arcs [regsub -all {timing_type : falling_edge;} $group {timing_type : rising_edge;} group]
+  if {![regexp {timing_type : rising_edge;} $group]} {
+    error "views: $liberty has no clock-to-output arc on $forwarded_clock"
+  }
+  set text [string replace $text $start $end $group]
   set file [open $liberty w]
   puts -nonewline $file $text
   close $file
-  puts "views: $library with IOVDD at $volts.$decimals V"
+  puts "views: $forwarded_clock arcs on the rising core_clk edge ($arcs rewritten)"
 
   # Read the model back
   read_liberty $liberty
