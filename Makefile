@@ -161,3 +161,4 @@ include flow/views.mk
 include tests/own.mk
 include flow/paths.mk
 include tests/handoff/handoff.mk
+include tb/bench.mk

@@ -75,7 +75,8 @@
       "+test=faults",
       "+test=spi_reset",
       "+test=access",
-      "+test=spi_drain"
+      "+test=spi_drain",
+      "+test=markers"
     ]
   },
   "spec": "doc/plan.rst",

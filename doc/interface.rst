@@ -475,7 +475,7 @@ Resets
      - ``spi_cs_n`` high
      - The frame logic (bit counter, shift register and ``spi_miso``) is held in reset. The request toggle and the holding registers are reset by ``rst_n`` only, so ``spi_cs_n`` may rise 10 ns after the last sclk rise of a write. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``. Start the first frame at least 100 ns after ``rst_n`` rises, while the core sees ``spi_cs_n`` high.
 
-Release after ``rst_n``. Each domain leaves reset on its own clock through a two-stage synchronizer. In the dco domain the receiver enable passes one more two-stage synchronizer, so the first word that enters the FIFO is the one on the pins at the fifth rising edge of ``dig_dco`` after ``rst_n`` rises, and every word before it is dropped. An edge that comes within the recovery time of the rise of ``rst_n`` may or may not count, so a receiver on the board should allow one edge more. After ``CONTROL.RX_RESET`` is cleared, the first word taken is on the pins at the third to fourth ``dig_dco`` rise after the write reaches the register.
+Release after ``rst_n``. Each domain leaves reset on its own clock through a two-stage synchronizer. In the dco domain the receiver enable passes one more two-stage synchronizer, so the first word that enters the FIFO is the one on the pins at the fifth rising edge of ``dig_dco`` after ``rst_n`` rises, and every word before it is dropped. An edge that comes within the recovery time of the rise of ``rst_n`` may or may not count, so a receiver on the board should allow one edge more. After ``CONTROL.RX_RESET`` is cleared, the first word taken is on the pins at the third ``dig_dco`` rise after the register clears (the fourth, if the first rise comes within the synchronizer's settling time). The register clears about 25 ns after the last sclk rise of the write frame, so the first word taken is on the pins at about the sixth ``dig_dco`` rise after that sclk rise.
 
 Where requests meet
 -------------------

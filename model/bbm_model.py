@@ -212,3 +212,159 @@ def accumulate(pairs, turns):
             phase_sums[bucket] = to_unsigned(phase_sums[bucket] + phase, SUM_BITS)
             charge_sums[bucket] = to_unsigned(charge_sums[bucket] + charge, SUM_BITS)
     return list(zip(phase_sums, charge_sums))
+
+
+# Run control
+
+IDLE = 0
+FILL = 1
+ACCUMULATE = 2
+EMPTY = 3
+
+# One record per arriving word: its bucket index (None while discarded), the run state it is
+# processed in (None while the chip is unaligned), and the STATUS view after it
+Step = namedtuple("Step", "index state aligned wraps mark_err broken")
+
+
+class Period:
+    """One period of ACCUMULATE in one bank."""
+
+    def __init__(self, first, bank, n, restarted):
+        self.first = first
+        self.bank = bank
+        self.n = n
+        self.restarted = restarted
+        self.marked = False
+        self.wraps = 0
+        self.complete = False
+        self.words = []
+
+    def __repr__(self):
+        return (f"Period(first={self.first}, bank={self.bank}, n={self.n}, restarted={self.restarted}, "
+                f"marked={self.marked}, complete={self.complete})")
+
+
+def per_word(value, count):
+    if isinstance(value, (bool, int)):
+        return [value] * count
+    if len(value) != count:
+        raise ValueError(f"need {count} values, got {len(value)}")
+    return list(value)
+
+
+def run_control(marks, run=1, n=4, clear=0):
+    """Follows alignment, marker errors, run states and periods over a stream of words.
+
+    marks holds the marker bit of each word in arrival order. Before the first word the
+    chip is aligned on bucket 255 and IDLE, so the first word is due to be bucket 0.
+    run and n give CONTROL.RUN and CONTROL.N as seen at each word, or one value for all;
+    clear marks the words before which MARK_ERR and BROKEN are written back to 0.
+    Returns the steps and every period, the broken ones included.
+    """
+    count = len(marks)
+    run = per_word(run, count)
+    n = per_word(n, count)
+    clear = per_word(clear, count)
+
+    state = IDLE
+    aligned = True
+    index = BUCKETS - 1
+    error_last = False
+    error_this = False
+    wraps = 0
+    mark_err = False
+    broken = False
+    bank = 0
+    restart_pending = False
+    period = None
+    periods = []
+    steps = []
+
+    for position, mark in enumerate(marks):
+        realign = False
+        if clear[position]:
+            mark_err = False
+            broken = False
+
+        # Count and judge the marker
+        if not aligned:
+            if not mark:
+                steps.append(Step(None, None, False, wraps, mark_err, broken))
+                continue
+            aligned = True
+            realign = True
+            index = 0
+            error_last = False
+            error_this = False
+            error_now = False
+        else:
+            index = (index + 1) % BUCKETS
+            error_now = bool(mark) != (index == 0)
+
+        # A marker error in two turns in a row loses the alignment at that word
+        if error_now:
+            mark_err = True
+            if index == 0:
+                lost = error_this
+            else:
+                lost = error_last and not error_this
+            if lost:
+                aligned = False
+                if state == ACCUMULATE:
+                    broken = True
+                    restart_pending = True
+                    period = None
+                state = IDLE if state == EMPTY else state
+                steps.append(Step(None, None, False, wraps, mark_err, broken))
+                continue
+        if index == 0 and not realign:
+            error_last = error_this
+            error_this = error_now
+        elif error_now:
+            error_this = True
+
+        # State change at a wrap
+        if index == 0:
+            wraps = (wraps + 1) % (1 << 16)
+            start = False
+            if realign:
+                state = FILL if run[position] else IDLE
+            elif state == IDLE:
+                state = FILL if run[position] else IDLE
+            elif state == FILL:
+                state = ACCUMULATE if run[position] else IDLE
+                start = state == ACCUMULATE
+            elif state == ACCUMULATE:
+                period.wraps += 1
+                if period.wraps == 1 << period.n:
+                    period.complete = True
+                    bank ^= 1
+                    period = None
+                    start = bool(run[position])
+                    state = ACCUMULATE if start else EMPTY
+            else:
+                state = IDLE
+            if start:
+                period = Period(position, bank, min(n[position], MAX_PERIOD_LOG2), restart_pending)
+                restart_pending = False
+                periods.append(period)
+
+        # The word belongs to the period in progress
+        if state == ACCUMULATE:
+            period.words.append((position, index))
+            if error_now:
+                period.marked = True
+        steps.append(Step(index, state, True, wraps, mark_err, broken))
+
+    return steps, periods
+
+
+def period_sums(period, pairs):
+    """Bank contents of a period: (phase_sum, charge_sum) per bucket index, from pairs in arrival order."""
+    phase_sums = [0] * BUCKETS
+    charge_sums = [0] * BUCKETS
+    for position, index in period.words:
+        phase, charge = pairs[position]
+        phase_sums[index] = to_unsigned(phase_sums[index] + phase, SUM_BITS)
+        charge_sums[index] = to_unsigned(charge_sums[index] + charge, SUM_BITS)
+    return list(zip(phase_sums, charge_sums))

@@ -300,6 +300,67 @@ def extreme_case(turns=8):
     return buckets, (coefficients, templates, gains, baselines), None
 
 
+# Markers one bucket off their place
+# A late marker falls in the first period and an early one in the second. RUN is written at
+# bucket 128 of the turn before the wrap that samples it, and STATUS is cleared once between
+# the two markers so that each marker error shows on its own.
+MARKER_MOVES = ((6, 0, 0), (6, 1, 1), (20, 255, 1), (21, 0, 0))
+MARKER_RUN_TURNS = 31
+MARKER_CLEAR_TURN = 9
+MARKER_PERIOD_LOG2 = 4
+MARKER_WRITE_BUCKET = 128
+MARKER_STATUS_BUCKET = 100
+
+
+def markers_case(turns=44):
+    return workload_case(turns)
+
+
+def case_marks(name, turns):
+    marks = [int(index % BUCKETS == 0) for index in range(turns * BUCKETS)]
+    if name == "markers":
+        for turn, bucket, value in MARKER_MOVES:
+            marks[turn * BUCKETS + bucket] = value
+    return marks
+
+
+def marker_schedule(turns):
+    """RUN bit of each turn's wrap and the turns with a STATUS clear, as the bench writes them."""
+    run_bits = [int(turn < MARKER_RUN_TURNS) for turn in range(turns)]
+    clear_bits = [int(turn == MARKER_CLEAR_TURN) for turn in range(turns)]
+    run = []
+    clear = []
+    for position in range(turns * BUCKETS):
+        turn, bucket = divmod(position, BUCKETS)
+        written = turn + 1 if bucket >= MARKER_WRITE_BUCKET and turn + 1 < turns else turn
+        run.append(run_bits[written])
+        clear.append(int(clear_bits[turn] and bucket == MARKER_WRITE_BUCKET))
+    return run_bits, clear_bits, run, clear
+
+
+def marker_outcome(marks, turns):
+    """Turn records and finished periods of the marker case, from the run control model."""
+    run_bits, clear_bits, run, clear = marker_schedule(turns)
+    steps, periods = model.run_control(marks, run, MARKER_PERIOD_LOG2, clear)
+    turn_words = []
+    for turn in range(turns):
+        step = steps[turn * BUCKETS + MARKER_STATUS_BUCKET]
+        known = step.state is not None
+        turn_words.append(step.wraps | ((step.state if known else 0) << 16) | (int(known) << 18)
+                          | (int(step.aligned) << 19) | (int(step.mark_err) << 20) | (int(step.broken) << 21)
+                          | (run_bits[turn] << 22) | (clear_bits[turn] << 23))
+    finished = [period for period in periods if period.complete]
+    period_words = []
+    for period in finished:
+        first, bucket = divmod(period.first, BUCKETS)
+        if bucket != 0:
+            raise RuntimeError(f"period starts on bucket {bucket} of turn {first}")
+        wraps = steps[period.first].wraps
+        period_words.append(first | (period.n << 16) | ((period.bank ^ finished[0].bank) << 20)
+                            | (int(period.marked) << 21) | (int(period.restarted) << 22) | (wraps << 24))
+    return turn_words, period_words, steps, periods
+
+
 CASES = [
     ("workload", 72, workload_case,
      "beam in every bucket, smeared pulse, synchrotron-like phase and charge motion with noise"),
@@ -309,6 +370,8 @@ CASES = [
      "beam with large random turn-to-turn changes in every bucket, edge buckets on fixed patterns"),
     ("extreme", 8, extreme_case,
      "full-scale samples and taps, saturating diff and charge, den <= 0 and |num| > den buckets"),
+    ("markers", 44, markers_case,
+     "workload beam with a late marker in the first period and an early one in the second"),
 ]
 
 
@@ -380,14 +443,19 @@ def write_case(directory, name, turns, function):
     buckets, (coefficients, templates, gains, baselines), bunches, results = build_case(function, turns)
     assert len(buckets) == turns * BUCKETS
 
+    marks = case_marks(name, turns)
     write_lines(directory / f"{name}_input.hex", 6,
-                (input_word(s0, s1, int(index % BUCKETS == 0)) for index, (s0, s1) in enumerate(buckets)))
+                (input_word(s0, s1, mark) for (s0, s1), mark in zip(buckets, marks)))
     write_lines(directory / f"{name}_coef.hex", 3,
                 (model.to_unsigned(value, model.COEF_BITS) for row in coefficients for value in row))
     write_lines(directory / f"{name}_tpl.hex", 12, (template_word(taps) for taps in templates))
     write_lines(directory / f"{name}_gbl.hex", 12,
                 (gain_baseline_word(gain, baseline) for gain, baseline in zip(gains, baselines)))
     write_lines(directory / f"{name}_expect.hex", 9, (expect_word(r.phase, r.charge) for r in results))
+    if name == "markers":
+        turn_words, period_words, _, _ = marker_outcome(marks, turns)
+        write_lines(directory / f"{name}_turns.hex", 6, turn_words)
+        write_lines(directory / f"{name}_periods.hex", 10, period_words)
     return results, bunches
 
 
@@ -407,6 +475,14 @@ They are read with $readmemh.
 | NAME_tpl.hex | 256 | 12 | template of each bucket, tap i in bits 12i+11:12i |
 | NAME_gbl.hex | 256 | 12 | gain in bits 47:24, baseline in bits 23:0 |
 | NAME_expect.hex | T * 256 | 9 | {phase[15:0], charge[19:0]} of the bucket on the same line of NAME_input.hex |
+
+The markers case moves markers away from bucket 0 and has two more files, written from the run control model of model/bbm_model.py.
+Its RUN and STATUS writes land at bucket 128, RUN in the turn before the wrap that samples it.
+
+| File | Lines | Digits | Word |
+| --- | --- | --- | --- |
+| markers_turns.hex | T | 6 | one turn, as seen after its bucket 100: wraps[15:0], state in bits 17:16, state known (aligned) in bit 18, ALIGNED in bit 19, MARK_ERR in bit 20, BROKEN in bit 21, RUN at the turn's wrap in bit 22, STATUS cleared in this turn in bit 23 |
+| markers_periods.hex | one per finished period | 10 | first turn[15:0], N in bits 19:16, bank against the first period's in bit 20, header bit 5 in bit 21, header bit 6 in bit 22, wraps at the first turn in bits 39:24 |
 
 Every input file starts with bucket 0 of a turn.
 The expected values of the first and the last bucket of a file use 0 for the samples outside the file, so the first and the last turn must not be accumulated.

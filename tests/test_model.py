@@ -16,7 +16,7 @@ import make_cases
 UNITY = 1 << 20
 GAIN_MAX = (1 << 24) - 1
 RESET_COEF = [[0, 0, 1024, 0, 0, 0], [0, 0, 0, 1024, 0, 0]]
-CASE_TURNS = {"workload": 72, "idle": 24, "varying": 40, "extreme": 8}
+CASE_TURNS = {"workload": 72, "idle": 24, "varying": 40, "extreme": 8, "markers": 44}
 
 
 def single_tap(k, j, value):
@@ -334,6 +334,131 @@ def test_period_length():
     assert len(model.period_turns(0, 15)) == 4096
 
 
+# Run control
+
+def turn_marks(turns, moves=()):
+    marks = [int(index % model.BUCKETS == 0) for index in range(turns * model.BUCKETS)]
+    for turn, bucket, value in moves:
+        marks[turn * model.BUCKETS + bucket] = value
+    return marks
+
+
+def numbered_pairs(turns):
+    return [(position % 9973 - 4000, 3 * position + 1) for position in range(turns * model.BUCKETS)]
+
+
+def at(turn, bucket=0):
+    return turn * model.BUCKETS + bucket
+
+
+def finished(periods):
+    return [period for period in periods if period.complete]
+
+
+def test_run_states_and_periods():
+    run = [1] * at(12, 128) + [0] * at(8, -128)
+    steps, periods = model.run_control(turn_marks(20), run, 2)
+    states = [steps[at(turn, 100)].state for turn in range(20)]
+    assert states == [model.FILL] + [model.ACCUMULATE] * 12 + [model.EMPTY] + [model.IDLE] * 6
+    assert [(p.first, p.bank, p.n, p.complete) for p in periods] == [
+        (at(1), 0, 2, True), (at(5), 1, 2, True), (at(9), 0, 2, True)]
+    assert [steps[at(turn)].wraps for turn in range(20)] == list(range(1, 21))
+    assert not any(step.mark_err or step.broken or not step.aligned for step in steps)
+    pairs = numbered_pairs(20)
+    assert model.period_sums(periods[1], pairs) == model.accumulate(pairs, range(5, 9))
+
+
+def test_period_length_sampled_at_its_start():
+    n = [15] * at(1, 128) + [1] * at(19, -128)
+    _, periods = model.run_control(turn_marks(20), 1, n)
+    assert [(p.first, p.n) for p in periods] == [(at(1), 12)]
+    _, periods = model.run_control(turn_marks(20), 1, [1] * at(2) + [3] * at(18))
+    assert [(p.first, p.n) for p in periods[:3]] == [(at(1), 1), (at(3), 3), (at(11), 3)]
+
+
+def test_marker_one_bucket_early_breaks_the_period():
+    turns = 24
+    steps, periods = model.run_control(turn_marks(turns, [(6, 255, 1), (7, 0, 0)]), 1, 2)
+
+    # Error in turn 6, then in turn 7 at its bucket 0, which is lost with the whole turn
+    assert steps[at(6, 254)].mark_err is False
+    assert steps[at(6, 255)] == model.Step(255, model.ACCUMULATE, True, 7, True, False)
+    assert all(step == model.Step(None, None, False, 7, True, True) for step in steps[at(7):at(8)])
+
+    # Realigned on the next marker, which fills, and the period starts again in its bank
+    assert steps[at(8)] == model.Step(0, model.FILL, True, 8, True, True)
+    assert steps[at(9)].state == model.ACCUMULATE
+    assert [(p.first, p.bank, p.restarted, p.marked, p.complete) for p in periods[:3]] == [
+        (at(1), 0, False, False, True), (at(5), 1, False, True, False), (at(9), 1, True, False, True)]
+    pairs = numbered_pairs(turns)
+    assert model.period_sums(periods[2], pairs) == model.accumulate(pairs, range(9, 13))
+
+    # No word goes under another index than its place in the turn
+    assert all(step.index in (None, position % model.BUCKETS) for position, step in enumerate(steps))
+
+
+def test_marker_one_bucket_late_is_only_reported():
+    turns = 24
+    steps, periods = model.run_control(turn_marks(turns, [(6, 0, 0), (6, 1, 1)]), 1, 2)
+    assert steps[at(5, 255)].mark_err is False
+    assert steps[at(6)] == model.Step(0, model.ACCUMULATE, True, 7, True, False)
+    assert all(step.aligned and not step.broken for step in steps)
+    assert [step.index for step in steps] == [position % model.BUCKETS for position in range(at(turns))]
+    assert [(p.first, p.bank, p.restarted, p.marked) for p in finished(periods)] == [
+        (at(1), 0, False, False), (at(5), 1, False, True), (at(9), 0, False, False), (at(13), 1, False, False),
+        (at(17), 0, False, False)]
+    pairs = numbered_pairs(turns)
+    assert model.period_sums(periods[1], pairs) == model.accumulate(pairs, range(5, 9))
+
+
+@pytest.mark.parametrize("bucket, lost_at, realigned_at", [(255, at(7), at(7, 255)), (1, at(8), at(8, 1))])
+def test_marker_that_stays_off_realigns_after_two_turns(bucket, lost_at, realigned_at):
+    turns = 16
+    moves = []
+    for turn in range(7 if bucket == 1 else 6, turns):
+        moves.append((turn, 0, 0))
+        if bucket == 1 or turn < turns - 1:
+            moves.append((turn, bucket, 1))
+    steps, _ = model.run_control(turn_marks(turns, moves), 1, 2)
+    assert all(step.aligned for step in steps[:lost_at])
+    assert all(not step.aligned for step in steps[lost_at:realigned_at])
+    assert steps[realigned_at] == model.Step(0, model.FILL, True, steps[lost_at].wraps + 1, True, True)
+    assert all(step.aligned for step in steps[realigned_at:])
+    assert not any(step.index is not None and step.index != 0 and marks
+                   for step, marks in zip(steps[realigned_at:], turn_marks(turns, moves)[realigned_at:]))
+
+
+def test_two_missing_markers_lose_the_second_wrap():
+    steps, periods = model.run_control(turn_marks(16, [(5, 0, 0), (6, 0, 0)]), 1, 2)
+    assert steps[at(5)] == model.Step(0, model.ACCUMULATE, True, 6, True, False)
+    assert steps[at(6)] == model.Step(None, None, False, 6, True, True)
+    assert steps[at(7)] == model.Step(0, model.FILL, True, 7, True, True)
+    assert [(p.first, p.restarted, p.complete) for p in periods[:3]] == [
+        (at(1), False, True), (at(5), False, False), (at(8), True, True)]
+
+
+def test_missing_marker_at_period_end_marks_the_next_period():
+    _, periods = model.run_control(turn_marks(16, [(5, 0, 0)]), 1, 2)
+    assert [(p.first, p.marked, p.complete) for p in periods[:3]] == [
+        (at(1), False, True), (at(5), True, True), (at(9), False, True)]
+    _, periods = model.run_control(turn_marks(16, [(4, 9, 1)]), 1, 2)
+    assert [(p.first, p.marked) for p in periods[:2]] == [(at(1), True), (at(5), False)]
+
+
+def test_status_clear():
+    clear = [0] * at(16)
+    clear[at(8, 128)] = 1
+    steps, _ = model.run_control(turn_marks(16, [(6, 0, 0), (6, 1, 1)]), 1, 2, clear)
+    assert steps[at(8, 127)].mark_err and not steps[at(8, 128)].mark_err
+
+
+def test_loss_while_idle_realigns_to_idle():
+    steps, periods = model.run_control(turn_marks(6, [(2, 0, 0), (3, 0, 0)]), 0, 2)
+    assert periods == []
+    assert steps[at(3)] == model.Step(None, None, False, 3, True, False)
+    assert steps[at(4)] == model.Step(0, model.IDLE, True, 4, True, False)
+
+
 # Committed vectors
 
 def read_hex(path, digits):
@@ -383,7 +508,9 @@ def test_case_layout(name, committed):
     buckets, marks, configuration, expect, _ = committed[name]
     lines = CASE_TURNS[name] * model.BUCKETS
     assert len(buckets) == lines and len(expect) == lines
-    assert marks == [int(index % model.BUCKETS == 0) for index in range(lines)]
+    assert marks == make_cases.case_marks(name, CASE_TURNS[name])
+    if name != "markers":
+        assert marks == [int(index % model.BUCKETS == 0) for index in range(lines)]
     coefficients, templates, gains, baselines = configuration
     assert len(coefficients[0]) == len(coefficients[1]) == 6
     assert len(templates) == len(gains) == len(baselines) == model.BUCKETS
@@ -458,3 +585,27 @@ def test_varying_sums_depend_on_turns(log2_turns, committed):
             for bucket in range(model.BUCKETS):
                 assert reference[bucket][0] != other[bucket][0], ("phase", bucket, first, start)
                 assert reference[bucket][1] != other[bucket][1], ("charge", bucket, first, start)
+
+
+def test_markers_outcome_matches_model(committed):
+    marks = committed["markers"][1]
+    turns = CASE_TURNS["markers"]
+    turn_words, period_words, steps, periods = make_cases.marker_outcome(marks, turns)
+    assert read_hex(CASES / "markers_turns.hex", 6) == turn_words
+    assert read_hex(CASES / "markers_periods.hex", 10) == period_words
+
+    # The late marker only reports, the early one restarts the second period in its bank
+    late, early = make_cases.MARKER_MOVES[1][0], make_cases.MARKER_MOVES[2][0]
+    first = [period.first // model.BUCKETS for period in periods]
+    assert first == [1, 17, early + 3]
+    assert [(p.bank, p.marked, p.restarted, p.complete) for p in periods] == [
+        (0, True, False, True), (1, True, False, False), (1, False, True, True)]
+    assert first[0] <= late < first[0] + 16 and first[1] <= early < first[1] + 16
+    assert not any(steps[at(turn, 100)].broken for turn in range(early + 1))
+    assert steps[at(early + 1, 100)] == model.Step(None, None, False, early + 1, True, True)
+
+    # The sums that the frames carry are those of whole turns
+    pairs = committed["markers"][3]
+    for period in finished(periods):
+        start = period.first // model.BUCKETS
+        assert model.period_sums(period, pairs) == model.accumulate(pairs, range(start, start + 16))

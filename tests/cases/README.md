@@ -14,6 +14,14 @@ They are read with $readmemh.
 | NAME_gbl.hex | 256 | 12 | gain in bits 47:24, baseline in bits 23:0 |
 | NAME_expect.hex | T * 256 | 9 | {phase[15:0], charge[19:0]} of the bucket on the same line of NAME_input.hex |
 
+The markers case moves markers away from bucket 0 and has two more files, written from the run control model of model/bbm_model.py.
+Its RUN and STATUS writes land at bucket 128, RUN in the turn before the wrap that samples it.
+
+| File | Lines | Digits | Word |
+| --- | --- | --- | --- |
+| markers_turns.hex | T | 6 | one turn, as seen after its bucket 100: wraps[15:0], state in bits 17:16, state known (aligned) in bit 18, ALIGNED in bit 19, MARK_ERR in bit 20, BROKEN in bit 21, RUN at the turn's wrap in bit 22, STATUS cleared in this turn in bit 23 |
+| markers_periods.hex | one per finished period | 10 | first turn[15:0], N in bits 19:16, bank against the first period's in bit 20, header bit 5 in bit 21, header bit 6 in bit 22, wraps at the first turn in bits 39:24 |
+
 Every input file starts with bucket 0 of a turn.
 The expected values of the first and the last bucket of a file use 0 for the samples outside the file, so the first and the last turn must not be accumulated.
 Bucket 0 depends on the previous turn and bucket 255 on the next one, through the deconvolution.
