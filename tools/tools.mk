@@ -11,6 +11,12 @@ PNR := laypnr -no_init -no_splash -threads $(THREADS)
 # Simulation
 SIM := poppy sim
 
+# Two-state compiled simulation, with Verilator's options
+VERILATE := poppy verilate
+
+# Simulation models of the cells, written from Liberty
+CELL_MODELS := gatesyn models
+
 # Equivalence
 EQUIV := eqcheck
 
