@@ -24,5 +24,13 @@ if {[info exists ::env(BBM_AREA)]} {
 if {!([info exists ::env(BBM_SUPPLY)] && $::env(BBM_SUPPLY))} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
+file delete -force $::env(BBM_PICTURE)
 save_image {*}$options $::env(BBM_PICTURE)
-puts "picture: wrote $::env(BBM_PICTURE)"
+
+# Check that the picture was written
+# A tool that accepts save_image without drawing returns no error, so only the file tells.
+if {![file isfile $::env(BBM_PICTURE)] || [file size $::env(BBM_PICTURE)] == 0} {
+  puts "picture: FAIL no picture in $::env(BBM_PICTURE)"
+  exit 1
+}
+puts "picture: wrote $::env(BBM_PICTURE) ([file size $::env(BBM_PICTURE)] bytes)"

@@ -1,9 +1,6 @@
 # Netlist checks of a layout stage: scan shift, unknown outputs and idle power
 # Included at the end of the Makefile, after tools/tools.mk and the stage variables.
 
-VERILATOR ?= verilator
-YOSYS ?= yosys
-
 # Stage under test and its database; give CHECK_SPEF once the stage has extracted parasitics
 CHECK_STAGE ?= place
 CHECK_DB ?= $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
@@ -14,7 +11,7 @@ CHECK_DIR := $(BUILD)/check/$(CHECK_STAGE)
 CHECK_NETLIST := $(CHECK_DIR)/netlist.v
 POWER_DIR := $(CHECK_DIR)/power
 POWER_WINDOWS := $(POWER_DIR)/windows.txt
-CHECK_TOOLS := env THREADS=$(THREADS) VERILATOR=$(VERILATOR) YOSYS=$(YOSYS) SIM="$(SIM)"
+CHECK_TOOLS := env THREADS=$(THREADS) VERILATE="$(VERILATE)" CELL_MODELS="$(CELL_MODELS)" SIM="$(SIM)"
 POWER_RUN = env BBM_DESIGN=$(CHECK_DB) BBM_SPEF=$(CHECK_SPEF) BBM_SDC=$(FUNC_SDC) BBM_THREADS=$(THREADS)
 
 .PHONY: check-netlist scan scan-bad xcheck xcheck-bad power-ratio power-bad netlist-checks
@@ -48,14 +45,16 @@ scan-bad: $(CHECK_NETLIST)
 	  echo "scan-bad: the cut chain fails as it must:"; grep "samples differ\|samples match" $(CHECK_DIR)/scan_bad/sim.log; \
 	fi
 
-# Outputs known from the reset release, in the RTL and the netlist
+# Outputs known from the reset release, in the RTL and the netlist, and the RTL from random starts
 xcheck: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 tests/xcheck/run_xcheck.py --build $(CHECK_DIR)/xcheck --rtl --verilator-too \
+	$(CHECK_TOOLS) python3 tests/xcheck/run_xcheck.py --build $(CHECK_DIR)/xcheck --rtl --two-state-too \
 	  --netlist $(CHECK_NETLIST)
 
-# Copies whose str_frame register has no reset must fail
+# Copies whose str_frame register has no reset must fail, and so must a random start of the RTL
+# whose SPI frame mark has no clear
 xcheck-bad: $(CHECK_NETLIST)
 	python3 tests/cases/xcheck/make_broken.py --rtl $(CHECK_DIR)/xcheck_bad/copy \
+	  --rtl-frame-mark $(CHECK_DIR)/xcheck_bad/frame_mark_copy \
 	  --netlist $(CHECK_NETLIST) $(CHECK_DIR)/xcheck_bad/no_reset.v
 	@for design in rtl netlist; do \
 	  if [ $$design = rtl ]; then input="--rtl-list $(CHECK_DIR)/xcheck_bad/copy/rtl.f"; \
@@ -70,9 +69,18 @@ xcheck-bad: $(CHECK_NETLIST)
 	    grep -m 2 "xcheck: FAIL\|failures" $(CHECK_DIR)/xcheck_bad/$$design/*.sim.log; \
 	  fi; \
 	done
+	@if $(CHECK_TOOLS) python3 tests/xcheck/run_xcheck.py --build $(CHECK_DIR)/xcheck_bad/frame_mark \
+	    --rtl-list $(CHECK_DIR)/xcheck_bad/frame_mark_copy/rtl.f --two-state-too > $(CHECK_DIR)/xcheck_bad/frame_mark.log 2>&1; then \
+	  echo "xcheck-bad: the frame mark copy passed, see $(CHECK_DIR)/xcheck_bad/frame_mark.log"; exit 1; \
+	elif ! grep -q "XCHECK FAIL" $(CHECK_DIR)/xcheck_bad/frame_mark/rtl.random*.log; then \
+	  echo "xcheck-bad: the frame mark copy did not fail from a random start, see $(CHECK_DIR)/xcheck_bad/frame_mark.log"; exit 1; \
+	else \
+	  echo "xcheck-bad: the frame mark copy fails from random starts as it must:"; \
+	  grep "random start .* FAILED" $(CHECK_DIR)/xcheck_bad/frame_mark.log; \
+	fi
 
 # Activity of the bench's workload and idle windows on the netlist
-$(POWER_WINDOWS): $(CHECK_NETLIST) design.json $(wildcard tb/*.sv tb/*.svh) \
+$(POWER_WINDOWS): $(CHECK_NETLIST) design.json tools/tools.mk $(wildcard tb/*.sv tb/*.svh) \
   $(wildcard tests/power/*.py tests/power/*.cpp tests/netlist/*.py tests/netlist/*.v)
 	$(CHECK_TOOLS) python3 tests/power/run_activity.py $(CHECK_NETLIST) --build $(POWER_DIR)
 

@@ -15,17 +15,21 @@ class ModelError(Exception):
     pass
 
 
-# Take the simulator command from the environment or the tool include
-def simulator_command():
-    command = os.environ.get("SIM", "").strip()
+# Take a tool command from the environment or the tool include
+def tool_command(variable):
+    command = os.environ.get(variable, "").strip()
     include = os.path.join(ROOT, "tools", "tools.mk")
     if not command and os.path.isfile(include):
-        script = f"include {include}\nprint-sim:\n\t@echo $(SIM)\n"
-        result = subprocess.run(["make", "-s", "-f", "-", "print-sim"], input=script, capture_output=True, text=True, check=False)
+        script = f"include {include}\nprint-command:\n\t@echo $({variable})\n"
+        result = subprocess.run(["make", "-s", "-f", "-", "print-command"], input=script, capture_output=True, text=True, check=False)
         command = result.stdout.strip()
     if not command:
-        raise ModelError("set SIM to the simulator command")
+        raise ModelError(f"set {variable} to the tool command")
     return shlex.split(command)
+
+
+def simulator_command():
+    return tool_command("SIM")
 
 
 def kit_ref():
@@ -59,23 +63,27 @@ def kit_cell_models():
     ])
 
 
-def liberty_cell_models(folder, yosys="yosys"):
-    """Cells translated from the typical Liberty, with own clock gates and pads, for Verilator."""
+def liberty_cell_models(folder, writer=None):
+    """Cells written from the typical Liberty, with own clock gates and pads, for the two-state runs."""
     liberty = os.path.join(kit_ref(), "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
     existing([liberty])
+    writer = writer or tool_command("CELL_MODELS")
     os.makedirs(folder, exist_ok=True)
     output = os.path.join(folder, "liberty_cells.v")
     stamp = output + ".sha256"
-    digest = hashlib.sha256((liberty + str(os.path.getmtime(liberty)) + yosys).encode()).hexdigest()
+    with open(liberty, "rb") as handle:
+        digest = hashlib.sha256(shlex.join(writer).encode() + b"\n" + handle.read()).hexdigest()
     if not (os.path.isfile(output) and os.path.isfile(stamp) and open(stamp).read() == digest):
-        # The clock gates have no function in Liberty, so they are skipped here and modelled by hand.
-        command = [yosys, "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {output}"]
+        # The clock gates have no function in Liberty, so the writer skips them and they are modelled by hand.
+        partial = output + ".part"
+        command = writer + ["--lib", liberty, "-o", partial]
         try:
             result = subprocess.run(command, capture_output=True, text=True, check=False)
         except OSError as error:
-            raise ModelError(f"cannot run {yosys}: {error.strerror}") from error
-        if result.returncode != 0 or not os.path.isfile(output):
-            raise ModelError(f"cannot translate {liberty}: {result.stderr.strip()[-400:]}")
+            raise ModelError(f"cannot run {shlex.join(writer)}: {error.strerror}") from error
+        if result.returncode != 0 or not os.path.isfile(partial) or os.path.getsize(partial) == 0:
+            raise ModelError(f"cannot write cell models from {liberty}: {(result.stdout + result.stderr).strip()[-400:]}")
+        os.replace(partial, output)
         with open(stamp, "w") as handle:
             handle.write(digest)
     return [output, os.path.join(HERE, "clock_gates.v"), os.path.join(HERE, "pads.v"), os.path.join(HERE, "bond_pad.v")]

@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -13,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "tests", "netlist"))
 
-from sim_models import ModelError, liberty_cell_models, memory_models  # noqa: E402
+from sim_models import ModelError, liberty_cell_models, memory_models, tool_command  # noqa: E402
 
 # Bench run and the figures that bound its window
 WINDOWS = {
@@ -44,9 +45,9 @@ def build(args, bench):
     obj = os.path.join(args.build, "obj")
     bench_files = [os.path.join(ROOT, path) for path in bench["files"]]
     includes = [os.path.join(ROOT, path) for path in bench.get("inc", [])]
-    models = liberty_cell_models(os.path.join(args.build, "models"), args.yosys) + memory_models()
-    command = [
-        args.verilator, "--cc", "--exe", "--build", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
+    models = liberty_cell_models(os.path.join(args.build, "models"), args.cell_models) + memory_models()
+    command = args.verilate + [
+        "--cc", "--exe", "--build", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
         "--trace-vcd", "--trace-underscore",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
         "--top-module", bench["top"], "--prefix", "Vbench", "-Mdir", obj, "-o", "bench",
@@ -54,7 +55,7 @@ def build(args, bench):
     command += [f"-I{path}" for path in includes]
     command += [os.path.join(HERE, "activity_main.cpp"), args.netlist] + models + bench_files
     log = os.path.join(args.build, "build.log")
-    progress(f"building the bench on {args.netlist} in Verilator, log in {log}")
+    progress(f"building the bench on {args.netlist} for the two-state simulator, log in {log}")
     started = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False, cwd=ROOT)
@@ -85,8 +86,8 @@ def main():
     parser.add_argument("netlist", help="Verilog netlist of the chip")
     parser.add_argument("--build", required=True, help="work folder")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "8")))
-    parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
-    parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
+    parser.add_argument("--verilate", default=os.environ.get("VERILATE"), help="two-state simulator command")
+    parser.add_argument("--cell-models", default=os.environ.get("CELL_MODELS"), help="cell model writer command")
     args = parser.parse_args()
     started = time.time()
     if not os.path.isfile(args.netlist):
@@ -97,6 +98,8 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     try:
+        args.verilate = shlex.split(args.verilate) if args.verilate else tool_command("VERILATE")
+        args.cell_models = shlex.split(args.cell_models) if args.cell_models else tool_command("CELL_MODELS")
         bench, period = bench_settings()
         binary = build(args, bench)
         windows = {}

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import shlex
 import subprocess
 import sys
 import time
@@ -13,7 +14,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "netlist"))
 
 import scan_chains  # noqa: E402
 from netlist import NetlistError  # noqa: E402
-from sim_models import ModelError, kit_cell_models, liberty_cell_models, memory_models, simulator_command  # noqa: E402
+from sim_models import ModelError, kit_cell_models, liberty_cell_models, memory_models, simulator_command, tool_command  # noqa: E402
 
 CHAINS = 3
 TOP = "scan_shift_tb"
@@ -76,15 +77,15 @@ def chain_table(args):
 
 def build(args, models):
     obj = os.path.join(args.build, "obj")
-    command = [
-        args.verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
+    command = args.verilate + [
+        "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
         "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
         "--top-module", TOP, "-Mdir", obj, "-o", TOP,
         os.path.join(HERE, "scan_shift_tb.sv"), args.netlist,
     ] + models
     log = os.path.join(args.build, "build.log")
-    progress(f"building the netlist and bench in Verilator, log in {log}")
+    progress(f"building the netlist and bench for the two-state simulator, log in {log}")
     started = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False)
@@ -121,7 +122,7 @@ def shift(name, command, log):
 # Two-state run from a random start state
 def simulate(args, binary, results):
     plusargs = bench_plusargs(args, results) + [f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"]
-    return shift("Verilator", [binary] + plusargs, os.path.join(args.build, "sim.log"))
+    return shift("two states", [binary] + plusargs, os.path.join(args.build, "sim.log"))
 
 
 # Four-state run with the kit's cell models, from an unknown start state
@@ -149,8 +150,8 @@ def main():
     parser.add_argument("--simulator-too", action="store_true", help="also shift in the four-state simulator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "8")))
-    parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
-    parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
+    parser.add_argument("--verilate", default=os.environ.get("VERILATE"), help="two-state simulator command")
+    parser.add_argument("--cell-models", default=os.environ.get("CELL_MODELS"), help="cell model writer command")
     args = parser.parse_args()
     started = time.time()
     if not os.path.isfile(args.netlist):
@@ -159,8 +160,10 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     try:
+        args.verilate = shlex.split(args.verilate) if args.verilate else tool_command("VERILATE")
+        args.cell_models = shlex.split(args.cell_models) if args.cell_models else tool_command("CELL_MODELS")
         results, failures = chain_table(args)
-        models = liberty_cell_models(os.path.join(args.build, "models"), args.yosys) + memory_models()
+        models = liberty_cell_models(os.path.join(args.build, "models"), args.cell_models) + memory_models()
     except (NetlistError, scan_chains.ChainError, ModelError, OSError, ValueError) as error:
         progress(f"FAIL {error}")
         return 2

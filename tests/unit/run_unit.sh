@@ -5,14 +5,27 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}
 seed=${SEED:-1}
-verilator=${VERILATOR:-verilator}
+threads=${THREADS:-4}
 
-# Take the simulator command from the environment or the tool include
-if [ -z "${SIM:-}" ] && [ -f "$root/tools/tools.mk" ]; then
-  SIM=$(printf 'include %s\nprint-sim:\n\t@echo $(SIM)\n' "$root/tools/tools.mk" | make -s -f - print-sim)
-fi
-if [ -z "${SIM:-}" ]; then
+# Take a tool command from the environment or the tool include, split as the shell would
+tool_command() {
+  local name=$1
+  local value=${!name:-}
+  if [ -z "$value" ] && [ -f "$root/tools/tools.mk" ]; then
+    value=$(printf 'include %s\nprint-command:\n\t@echo $(%s)\n' "$root/tools/tools.mk" "$name" | make -s -f - print-command)
+  fi
+  [ -n "$value" ] || return 1
+  python3 -c 'import shlex, sys; print("\n".join(shlex.split(sys.argv[1])))' "$value"
+}
+
+mapfile -t sim < <(tool_command SIM)
+if [ ${#sim[@]} -eq 0 ]; then
   echo "run_unit: set SIM to the simulator command" >&2
+  exit 2
+fi
+mapfile -t verilate < <(tool_command VERILATE)
+if [ ${#verilate[@]} -eq 0 ]; then
+  echo "run_unit: set VERILATE to the two-state simulator command" >&2
   exit 2
 fi
 
@@ -26,13 +39,13 @@ run_bench() {
   local name=$2
   shift 2
   echo "run_unit: $name in the simulator"
-  if ! $SIM $rtl "$root/tests/unit/$bench.sv" --top "$bench" --seed "$seed" "$@" > "$build/$name.sim.log" 2>&1; then
+  if ! "${sim[@]}" $rtl "$root/tests/unit/$bench.sv" --top "$bench" --seed "$seed" "$@" > "$build/$name.sim.log" 2>&1; then
     echo "run_unit: $name FAILED in the simulator, see $build/$name.sim.log"
     failed=1
   fi
   tail -n 1 "$build/$name.sim.log"
 
-  echo "run_unit: $name in Verilator"
+  echo "run_unit: $name in two states"
   local parameters=()
   for word in "$@"; do
     case $word in
@@ -40,17 +53,17 @@ run_bench() {
       *) parameters+=("-G$word") ;;
     esac
   done
-  if ! "$verilator" --binary --timing -j 4 --top-module "$bench" "${parameters[@]}" \
+  if ! "${verilate[@]}" --binary --timing -j "$threads" --top-module "$bench" "${parameters[@]}" \
       -Mdir "$build/$name.obj" -o "$name" $rtl "$root/tests/unit/$bench.sv" > "$build/$name.build.log" 2>&1; then
-    echo "run_unit: $name FAILED to build in Verilator, see $build/$name.build.log"
+    echo "run_unit: $name FAILED to build for two states, see $build/$name.build.log"
     failed=1
     return
   fi
-  if ! "$build/$name.obj/$name" +verilator+seed+"$seed" > "$build/$name.vl.log" 2>&1; then
-    echo "run_unit: $name FAILED in Verilator, see $build/$name.vl.log"
+  if ! "$build/$name.obj/$name" +verilator+seed+"$seed" > "$build/$name.two_state.log" 2>&1; then
+    echo "run_unit: $name FAILED in two states, see $build/$name.two_state.log"
     failed=1
   fi
-  grep -E "PASSED|FAILED" "$build/$name.vl.log" || tail -n 3 "$build/$name.vl.log"
+  grep -E "PASSED|FAILED" "$build/$name.two_state.log" || tail -n 3 "$build/$name.two_state.log"
 }
 
 run_bench booth_mul_tb booth_mul

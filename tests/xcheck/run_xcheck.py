@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Four-state check of the chip outputs after reset."""
+"""Known chip outputs after reset, in four states and in two."""
 
 import argparse
 import json
 import os
+import shlex
 import subprocess
 import sys
 import time
@@ -12,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "tests", "netlist"))
 
-from sim_models import ModelError, kit_cell_models, liberty_cell_models, memory_models, simulator_command  # noqa: E402
+from sim_models import ModelError, kit_cell_models, liberty_cell_models, memory_models, simulator_command, tool_command  # noqa: E402
 
 TOP = "xcheck_tb"
 BENCH = os.path.join(HERE, "xcheck_tb.sv")
@@ -36,11 +37,11 @@ def listed_files(path):
     return files
 
 
-def verdict(name, log, code, started):
+def verdict(name, log, code, started, shown="xcheck:"):
     with open(log, encoding="utf-8", errors="replace") as handle:
         lines = handle.read().splitlines()
     for line in lines:
-        if "xcheck:" in line:
+        if shown in line:
             print(f"  {line}", flush=True)
     passed = code == 0 and "XCHECK PASS" in lines and "XCHECK FAIL" not in lines
     progress(f"{name} {'passed' if passed else 'FAILED'} in {time.time() - started:.1f} s (exit code {code}), log in {log}")
@@ -61,23 +62,37 @@ def run_simulator(name, files, args):
     return verdict(f"{name} in the simulator", log, result.returncode, started)
 
 
-# Two-state run in Verilator, which sees no unknowns but runs the same bench
-def run_verilator(name, files, args):
+# Two-state runs of the same bench, from a zero start and from random starts
+# These see no unknowns, but a random start finds registers that the bench or the design never clears.
+def run_two_state(name, files, args):
     obj = os.path.join(args.build, f"{name}.obj")
-    command = [
-        args.verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
+    command = args.verilate + [
+        "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.threads),
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL",
         "--top-module", TOP, "-Mdir", obj, "-o", TOP, BENCH,
     ] + files
-    log = os.path.join(args.build, f"{name}.vl.log")
-    progress(f"{name} in Verilator")
+    log = os.path.join(args.build, f"{name}.build.log")
+    progress(f"{name}: building for the two-state simulator, log in {log}")
     started = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False)
-        if result.returncode == 0:
-            result = subprocess.run([os.path.join(obj, TOP), f"+verilator+seed+{args.seed}"], stdout=handle,
-                                    stderr=subprocess.STDOUT, check=False)
-    return verdict(f"{name} in Verilator", log, result.returncode, started)
+    if result.returncode != 0:
+        progress(f"{name}: the build FAILED with exit code {result.returncode}, see {log}")
+        return [f"{name} build for two states"]
+    progress(f"{name}: built in {time.time() - started:.1f} s")
+
+    failed = []
+    starts = [("zero start", [f"+verilator+seed+{args.seed}"], "two_state", "xcheck:")]
+    for seed in range(1, args.random_starts + 1):
+        starts.append((f"random start {seed}", [f"+verilator+seed+{seed}", "+verilator+rand+reset+2"], f"random{seed}", "xcheck: FAIL"))
+    for label, plusargs, suffix, shown in starts:
+        log = os.path.join(args.build, f"{name}.{suffix}.log")
+        started = time.time()
+        with open(log, "w") as handle:
+            result = subprocess.run([os.path.join(obj, TOP)] + plusargs, stdout=handle, stderr=subprocess.STDOUT, check=False)
+        if not verdict(f"{name} in two states, {label}", log, result.returncode, started, shown):
+            failed.append(f"{name} in two states, {label}")
+    return failed
 
 
 def main():
@@ -86,11 +101,12 @@ def main():
     parser.add_argument("--rtl", action="store_true", help="check the RTL that design.json lists")
     parser.add_argument("--rtl-list", help="check the RTL files of this list instead")
     parser.add_argument("--netlist", action="append", default=[], help="check this netlist too")
-    parser.add_argument("--verilator-too", action="store_true", help="also run the RTL in Verilator")
+    parser.add_argument("--two-state-too", action="store_true", help="also run the RTL in the two-state simulator")
+    parser.add_argument("--random-starts", type=int, default=8, help="two-state runs from a random start, seeds 1 to N")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "8")))
-    parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
-    parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
+    parser.add_argument("--verilate", default=os.environ.get("VERILATE"), help="two-state simulator command")
+    parser.add_argument("--cell-models", default=os.environ.get("CELL_MODELS"), help="cell model writer command")
     args = parser.parse_args()
     if not (args.rtl or args.rtl_list or args.netlist):
         parser.error("give --rtl, --rtl-list or --netlist")
@@ -107,7 +123,11 @@ def main():
                 raise ModelError(f"no netlist {path}")
             runs.append((f"netlist{index}" if len(args.netlist) > 1 else "netlist", [path]))
         kit = kit_cell_models() + memory_models()
-        two_state = liberty_cell_models(os.path.join(args.build, "models"), args.yosys) + memory_models() if args.verilator_too else []
+        two_state = []
+        if args.two_state_too:
+            args.verilate = shlex.split(args.verilate) if args.verilate else tool_command("VERILATE")
+            writer = shlex.split(args.cell_models) if args.cell_models else tool_command("CELL_MODELS")
+            two_state = liberty_cell_models(os.path.join(args.build, "models"), writer) + memory_models()
         simulator_command()
     except (ModelError, OSError) as error:
         progress(f"FAIL {error}")
@@ -117,8 +137,8 @@ def main():
     for name, files in runs:
         if not run_simulator(name, files + kit, args):
             failed.append(f"{name} in the simulator")
-        if args.verilator_too and name == "rtl" and not run_verilator(name, files + two_state, args):
-            failed.append(f"{name} in Verilator")
+        if args.two_state_too and name == "rtl":
+            failed += run_two_state(name, files + two_state, args)
     if failed:
         progress(f"FAILED: {', '.join(failed)} ({time.time() - started:.0f} s)")
         return 1

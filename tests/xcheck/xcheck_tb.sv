@@ -179,9 +179,19 @@ module xcheck_tb;
   endtask
 
   initial begin : main
-    // Drive rst_n low from its unknown start, so the four-state simulator sees the reset edge
+    // Pull rst_n low after time 0
+    // Every asynchronous clear must fall once, because a two-state run from random values applies no
+    // clear that is low from time 0. The four-state run sees the same edge.
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
-    #(RELEASE_NS);
+
+    // Select and deselect once without sclk, so end_n falls and clears the frame mark
+    #50;
+    spi_cs_n = 1'b0;
+    #50;
+    spi_cs_n = 1'b1;
+    #(RELEASE_NS - $realtime);
     rst_n = 1'b1;
     release_cycle = core_cycle;
     checking = 1'b1;
@@ -192,8 +202,14 @@ module xcheck_tb;
       $display("[%0.1f ns] xcheck: FAIL at the release:%s", $realtime, unknown_outputs());
     end
 
+    // Send an empty frame once the frame logic is released, so frame_rst_n falls before the first read
+    #100;
+    spi_cs_n = 1'b0;
+    #50;
+    spi_cs_n = 1'b1;
+    #150;
+
     // Read the ID, then start the stream clock
-    #300;
     read_register(ADDRESS_ID, word);
     if (word !== CHIP_ID) begin
       error_count++;

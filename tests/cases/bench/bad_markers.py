@@ -14,7 +14,7 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
 sys.path.insert(0, os.path.join(ROOT, "tests", "netlist"))
 
-from sim_models import ModelError, liberty_cell_models, memory_models  # noqa: E402
+from sim_models import ModelError, liberty_cell_models, memory_models, tool_command  # noqa: E402
 
 # Case, what it changes, and the failed check that the bench must print
 BAD_CASES = (
@@ -63,12 +63,12 @@ def write_case(folder, name):
         open(periods, "w").close()
 
 
-def build_bench(build, verilator):
+def build_bench(build, threads):
     design = json.load(open(os.path.join(ROOT, "design.json")))
     files = liberty_cell_models(os.path.join(build, "models")) + memory_models()
     files += [os.path.join(ROOT, path) for path in design["files"] + design["bench"]["files"]]
     obj = os.path.join(build, "obj")
-    command = [verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    command = tool_command("VERILATE") + ["--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(threads), "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-O1",
                "--top-module", design["bench"]["top"], "-Mdir", obj, "-o", "bench",
                "-I" + os.path.join(ROOT, "tb")] + files
@@ -84,13 +84,13 @@ def build_bench(build, verilator):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="work folder")
-    parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
 
     try:
-        bench = build_bench(build, args.verilator)
+        bench = build_bench(build, args.threads)
     except (ModelError, OSError, RuntimeError) as error:
         progress(f"FAIL {error}")
         return 2

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Chip copies whose str_frame register has no reset."""
+"""Chip copies with a register that has lost its reset."""
 
 import argparse
 import json
@@ -12,39 +12,44 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "netlist"))
 
 from netlist import Netlist, NetlistError  # noqa: E402
 
-BROKEN_FILE = "stream_tx.sv"
+# RTL copies: file, register and the reset that it loses
+RTL_CASES = {
+    "str_frame": ("stream_tx.sv", "str_frame", "launch_rst_n"),
+    "frame_mark": ("spi_frame_block.sv", "clocked", "end_n"),
+}
 
 
 class Unbreakable(Exception):
     pass
 
 
-# RTL copy: the launch register block of str_frame loses its reset
-def break_rtl(output):
+# RTL copy: the register block of one register loses its reset
+def break_rtl(output, case):
+    file_name, register, reset = RTL_CASES[case]
     with open(os.path.join(ROOT, "design.json"), encoding="utf-8") as handle:
         files = json.load(handle)["files"]
-    target = [path for path in files if os.path.basename(path) == BROKEN_FILE]
+    target = [path for path in files if os.path.basename(path) == file_name]
     if len(target) != 1:
-        raise Unbreakable(f"design.json lists {len(target)} files named {BROKEN_FILE}")
+        raise Unbreakable(f"design.json lists {len(target)} files named {file_name}")
     with open(os.path.join(ROOT, target[0]), encoding="utf-8") as handle:
         text = handle.read()
-    assignment = text.find("str_frame <=")
+    assignment = text.find(f"{register} <=")
     block = text.rfind("always_ff", 0, assignment)
     if assignment < 0 or block < 0:
-        raise Unbreakable(f"{target[0]} has no always_ff block that loads str_frame")
+        raise Unbreakable(f"{target[0]} has no always_ff block that loads {register}")
     head = text[block:assignment]
-    if head.count("or negedge launch_rst_n") != 1 or head.count("!launch_rst_n") != 1:
-        raise Unbreakable(f"the str_frame block of {target[0]} is not reset by launch_rst_n")
-    head = head.replace("or negedge launch_rst_n", "").replace("!launch_rst_n", "1'b0")
+    if head.count(f"or negedge {reset}") != 1 or head.count(f"!{reset}") != 1:
+        raise Unbreakable(f"the {register} block of {target[0]} is not reset by {reset}")
+    head = head.replace(f"or negedge {reset}", "").replace(f"!{reset}", "1'b0")
     os.makedirs(output, exist_ok=True)
-    broken = os.path.join(output, BROKEN_FILE)
+    broken = os.path.join(output, file_name)
     with open(broken, "w", encoding="utf-8") as handle:
         handle.write(text[:block] + head + text[assignment:])
     listing = os.path.join(output, "rtl.f")
     with open(listing, "w", encoding="utf-8") as handle:
         for path in files:
             handle.write((broken if path == target[0] else os.path.join(ROOT, path)) + "\n")
-    print(f"make_broken: wrote {broken} with str_frame loaded without reset, and the file list {listing}")
+    print(f"make_broken: wrote {broken} with {register} loaded without reset, and the file list {listing}")
 
 
 # Netlist copy: the flop that drives the str_frame pad has its reset pin tied high
@@ -73,14 +78,17 @@ def break_netlist(source, output):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", help="folder for the RTL copy")
+    parser.add_argument("--rtl", help="folder for the RTL copy whose str_frame has no reset")
+    parser.add_argument("--rtl-frame-mark", help="folder for the RTL copy whose SPI frame mark has no clear")
     parser.add_argument("--netlist", nargs=2, metavar=("GOOD", "BROKEN"), help="netlist to copy and the copy")
     args = parser.parse_args()
-    if not args.rtl and not args.netlist:
-        parser.error("give --rtl or --netlist")
+    if not args.rtl and not args.rtl_frame_mark and not args.netlist:
+        parser.error("give --rtl, --rtl-frame-mark or --netlist")
     try:
         if args.rtl:
-            break_rtl(args.rtl)
+            break_rtl(args.rtl, "str_frame")
+        if args.rtl_frame_mark:
+            break_rtl(args.rtl_frame_mark, "frame_mark")
         if args.netlist:
             break_netlist(*args.netlist)
     except (NetlistError, Unbreakable, OSError) as error:
