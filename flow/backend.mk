@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/shift.sdc
 BACKEND_SHARED := flow/common.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk
 GDS_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
-.PHONY: cts route final extract gds clock-report check-clock check-clock-bad trunk-doc clean-backend
+.PHONY: cts route final extract gds fill fill-bad clock-report check-clock check-clock-bad trunk-doc clean-backend
 
 # Clock tree and timing repair
 CTS_INPUTS := $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(BACKEND_SHARED)
@@ -59,16 +59,45 @@ extract: $(EXTRACT_DIR)/typ.spef
 $(EXTRACT_DIR)/typ.spef: $(FINAL_DB) FORCE
 	$(call stage,$(EXTRACT_DIR),$(EXTRACT_INPUTS),$(EXTRACT_SPEFS),$(EXTRACT_RUN))
 
-# Layout stream
-# The merge writes into the final folder, next to the DEF that sign-off reads, so it keeps a stamp
-# folder of its own.
+# Layout stream without fill
+GDS_DIR := $(BUILD)/gds
+MERGED_GDS := $(GDS_DIR)/$(TOP).gds
 GDS_INPUTS := $(FINAL_DEF) $(FINAL_DIR)/views.txt flow/gds.py
-GDS_RUN := env BBM_DEF=$(FINAL_DEF) BBM_GDS=$(GDS) $(GDS_PYTHON) flow/gds.py
+GDS_RUN := env BBM_DEF=$(FINAL_DEF) BBM_GDS=$(MERGED_GDS) $(GDS_PYTHON) flow/gds.py
 
-gds: $(GDS)
+$(MERGED_GDS): $(FINAL_DB) FORCE
+	$(call stage,$(GDS_DIR),$(GDS_INPUTS),$(MERGED_GDS),$(GDS_RUN))
 
-$(GDS): $(FINAL_DB) FORCE
-	$(call stage,$(BUILD)/gds,$(GDS_INPUTS),$(GDS),$(GDS_RUN))
+# Seal ring and fill, by the kit's own scripts, into the stream that sign-off reads
+# The fill writes into the final folder, next to the DEF that sign-off reads, so it keeps a stamp
+# folder of its own. The kit's scripts are inputs, so that a new kit fills again.
+SEAL_FILL_DIR := $(BUILD)/fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_FILL_KIT := $(KIT_KLAYOUT)/tech/scripts/sealring.py $(KIT_KLAYOUT)/tech/scripts/filler.py \
+  $(foreach step,ActGatP Metal TopMetal,$(KIT_KLAYOUT)/tech/macros/sg13g2_filler_$(step).lym) \
+  $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+SEAL_FILL_INPUTS := $(MERGED_GDS) $(FINAL_DEF) flow/fill.py flow/density.py $(SEAL_FILL_KIT)
+SEAL_FILL_RUN := env BBM_IN=$(MERGED_GDS) BBM_DEF=$(FINAL_DEF) BBM_GDS=$(GDS) BBM_OUT=$(SEAL_FILL_DIR) \
+  BBM_THREADS=$(THREADS) $(GDS_PYTHON) flow/fill.py
+
+gds fill: $(GDS)
+
+$(GDS): $(MERGED_GDS) FORCE
+	$(call stage,$(SEAL_FILL_DIR),$(SEAL_FILL_INPUTS),$(GDS) $(SEAL_FILL_DIR)/density.txt,$(SEAL_FILL_RUN))
+
+# The density report must refuse a file that is no layout, and a missing one
+fill-bad:
+	@mkdir -p $(SEAL_FILL_DIR)/bad
+	@for input in tests/cases/fill/not_a_layout.gds $(SEAL_FILL_DIR)/bad/missing.gds; do \
+	  name=$$(basename $$input .gds); \
+	  if $(GDS_PYTHON) flow/density.py $$input --report $(SEAL_FILL_DIR)/bad/$$name.txt > $(SEAL_FILL_DIR)/bad/$$name.log 2>&1; then \
+	    echo "fill-bad: $$input passed, see $(SEAL_FILL_DIR)/bad/$$name.log"; exit 1; \
+	  elif ! grep -q "density: FAIL" $(SEAL_FILL_DIR)/bad/$$name.log; then \
+	    echo "fill-bad: $$input did not reach the input check, see $(SEAL_FILL_DIR)/bad/$$name.log"; exit 1; \
+	  else \
+	    echo "fill-bad: $$input fails as it must:"; grep "density: FAIL" $(SEAL_FILL_DIR)/bad/$$name.log; \
+	  fi; \
+	done
 
 # Clock report at every corner
 # It reads the routed design with extracted wires, or with CLOCK_STAGE=cts the tree on estimates.
@@ -117,4 +146,4 @@ trunk-doc: clock-report
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EXTRACT_DIR) $(BUILD)/gds $(CLOCK_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EXTRACT_DIR) $(GDS_DIR) $(SEAL_FILL_DIR) $(CLOCK_DIR)

@@ -49,28 +49,32 @@ worst-paths-bad:
 	  grep -h "paths found" $(PATHS_DIR)/bad/no_clocks/func_slow.log; \
 	fi
 
-# Coupling of metal fill on every routed net, timed at the slow and fast corners
-fill-coupling:
+# Coupling of the metal fill, from an extraction with the fill shapes as one grounded net
+# Sign-off extracts the database, which holds no fill. This estimate extracts a copy of the final
+# DEF with the fill of the layout stream added, and times both modes on it.
+fill-coupling: worst-paths
 	@mkdir -p $(FILL_DIR)
-	$(PATHS_ENV) BBM_SPEF_SLOW=$(PATHS_SLOW_SPEF) BBM_SPEF_FAST=$(PATHS_FAST_SPEF) BBM_OUT=$(FILL_DIR) \
-	  $(PNR) -exit flow/fill_coupling.tcl 2>&1 | tee $(FILL_DIR)/log.txt
+	env BBM_GDS=$(GDS) BBM_DEF=$(FINAL_DEF) BBM_FILLED_DEF=$(FILL_DIR)/filled.def $(GDS_PYTHON) flow/fill_def.py
+	env BBM_DEF=$(FILL_DIR)/filled.def BBM_VIEWS=$(FINAL_DIR)/views.txt BBM_OUT=$(FILL_DIR)/spef $(EXTRACT) flow/extract.tcl
+	$(MAKE) worst-paths PATHS_DIR=$(FILL_DIR)/paths PATHS_SLOW_SPEF=$(FILL_DIR)/spef/slow.spef \
+	  PATHS_TYP_SPEF=$(FILL_DIR)/spef/typ.spef PATHS_FAST_SPEF=$(FILL_DIR)/spef/fast.spef
+	python3 flow/fill_margin.py $(PATHS_DIR)/worst_paths.txt $(FILL_DIR)/paths/worst_paths.txt | tee $(FILL_DIR)/margin.txt
 
-# Extraction rules without the tables of the layers must fail, and so must a missing slow SPEF
+# The stream before fill has no fill to add, and a report without its table rows must be refused
 fill-coupling-bad:
 	@mkdir -p $(FILL_DIR)/bad
-	@if $(PATHS_ENV) BBM_SPEF_SLOW=$(PATHS_SLOW_SPEF) BBM_SPEF_FAST=$(PATHS_FAST_SPEF) BBM_RULES=$(PATHS_CASES)/no_tables.rules \
-	    BBM_OUT=$(FILL_DIR)/bad $(PNR) -exit flow/fill_coupling.tcl > $(FILL_DIR)/bad/rules.log 2>&1; then \
-	  echo "fill-coupling-bad: the rules without tables passed, see $(FILL_DIR)/bad/rules.log"; exit 1; \
-	elif ! grep -q "no capacitance table\|has no table" $(FILL_DIR)/bad/rules.log; then \
-	  echo "fill-coupling-bad: the rules without tables failed elsewhere, see $(FILL_DIR)/bad/rules.log"; exit 1; \
+	@if env BBM_GDS=$(MERGED_GDS) BBM_DEF=$(FINAL_DEF) BBM_FILLED_DEF=$(FILL_DIR)/bad/filled.def \
+	    $(GDS_PYTHON) flow/fill_def.py > $(FILL_DIR)/bad/unfilled.log 2>&1; then \
+	  echo "fill-coupling-bad: the stream without fill passed, see $(FILL_DIR)/bad/unfilled.log"; exit 1; \
+	elif ! grep -q "fill_def: FAIL .* has no fill on" $(FILL_DIR)/bad/unfilled.log; then \
+	  echo "fill-coupling-bad: the stream without fill failed elsewhere, see $(FILL_DIR)/bad/unfilled.log"; exit 1; \
 	else \
-	  echo "fill-coupling-bad: the rules without tables fail as they must:"; grep -h "fill coupling:" $(FILL_DIR)/bad/rules.log; \
+	  echo "fill-coupling-bad: the stream without fill fails as it must:"; grep "fill_def: FAIL" $(FILL_DIR)/bad/unfilled.log; \
 	fi
-	@if $(PATHS_ENV) BBM_SPEF_SLOW=$(PATHS_CASES)/missing.spef BBM_SPEF_FAST=$(PATHS_FAST_SPEF) \
-	    BBM_OUT=$(FILL_DIR)/bad $(PNR) -exit flow/fill_coupling.tcl > $(FILL_DIR)/bad/spef.log 2>&1; then \
-	  echo "fill-coupling-bad: the missing slow SPEF passed, see $(FILL_DIR)/bad/spef.log"; exit 1; \
-	elif ! grep -q "has no parasitics at" $(FILL_DIR)/bad/spef.log; then \
-	  echo "fill-coupling-bad: the missing slow SPEF failed elsewhere, see $(FILL_DIR)/bad/spef.log"; exit 1; \
+	@if python3 flow/fill_margin.py $(PATHS_DIR)/worst_paths.txt tests/cases/paths/no_rows.txt > $(FILL_DIR)/bad/rows.log 2>&1; then \
+	  echo "fill-coupling-bad: the report without rows passed, see $(FILL_DIR)/bad/rows.log"; exit 1; \
+	elif ! grep -q "fill_margin: FAIL .* of the 6 mode and corner rows" $(FILL_DIR)/bad/rows.log; then \
+	  echo "fill-coupling-bad: the report without rows failed elsewhere, see $(FILL_DIR)/bad/rows.log"; exit 1; \
 	else \
-	  echo "fill-coupling-bad: the missing slow SPEF fails as it must:"; grep -h "has no parasitics at" $(FILL_DIR)/bad/spef.log; \
+	  echo "fill-coupling-bad: the report without rows fails as it must:"; grep "fill_margin: FAIL" $(FILL_DIR)/bad/rows.log; \
 	fi
