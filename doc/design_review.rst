@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by reviewers who had no part in it. Each row gives a failing case that they worked through, its severity, the fix now in the plan, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before the RTL was written, by reviewers who had no part in it. Each row gives a failing case that they worked through, its severity, the fix now in the plan, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value. Rows 29 to 38 were found later, while the filled chip was closed, and are covered in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +150,55 @@ The plan was reviewed against the requirements before the RTL was written, by re
    * - 28
      - A marker one bucket early gives marker errors in two successive turns and breaks the period, while one bucket late gives both in one turn.
      - low
-     - None yet. The rule counts errors per turn; an error window centred on bucket 0 would treat both alike.
-     - Not covered; listed as a known weakness
+     - Kept as built and specified in the interface document. An error window centred on bucket 0 would treat both alike but changes run control after the freeze. Neither case puts a bucket under a wrong index.
+     - ``markers`` (early: alignment lost, period restarted; late: ``MARK_ERR`` only, sums kept), model tests
+   * - 29
+     - The stream sent to the foundry had no fill and no seal ring, so the kit's density rules never ran. Unfilled, the die had Metal2 at 15.9% against a 35% minimum.
+     - high
+     - A stage after the merge draws the kit's seal ring and runs the kit's filler. Device-layer fill stays off every cell, metal fill off the memories' own layers.
+     - Full sign-off with ``[decks] density``; ``make fill`` density report
+   * - 30
+     - Fill is in the stream only, so sign-off's extraction misses its coupling.
+     - medium
+     - The fill is added to a copy of the final DEF as a grounded net, extracted and timed. The margin must cover it.
+     - ``make fill-coupling``
+   * - 31
+     - The clock targets were printed by the clock report and judged by nothing.
+     - medium
+     - ``check-clock`` judges insertion, skew, gate spread and dco capture skew at the slow corner with 5% OCV and fails on a miss or an unreadable report.
+     - ``make check-clock``, ``check-clock-bad``
+   * - 32
+     - The layer rule (signals on Metal1 to TopMetal1) was checked on the placed design only.
+     - low
+     - The floorplan check also reads the final DEF, vias and special nets included.
+     - ``make check-floorplan-final``
+   * - 33
+     - A dco reset synchronizer one stage short survived the bench (mutant 14), because no run checked the release latency.
+     - medium
+     - The interface specifies the first word taken after ``rst_n`` (fifth ``dig_dco`` rise). Every run checks it.
+     - Every bench run; sign-off mutants
+   * - 34
+     - A regional gate held open in ``func`` (mutant 20) shows at no port, although the idle power rests on the gates.
+     - medium
+     - A probe top counts each regional clock in twelve windows of the idle run. The sign-off bench may not reach inside the chip, so the probe runs outside it.
+     - ``make gate-probes``, ``gate-probes-bad`` (CI)
+   * - 35
+     - ``rx_capture.word_valid`` without its reset (mutant 21) survived.
+     - low
+     - None needed: the stale word that it lets into the FIFO is written over before the read side can see it, so every port behaves the same.
+     - ``resets`` (``rst_n`` pulses of 2.5 ns and 1.3 us, receiver resets, first word found in the snapshot)
+   * - 36
+     - The hand-off parasitics came from the router's extractor, 4.3% above sign-off's, and the views read back 57 ps short of sign-off's setup slack.
+     - medium
+     - The views' parasitics are extracted as sign-off extracts them.
+     - ``make handoff-check`` (sign-off's slacks to the picosecond)
+   * - 37
+     - The Liberty models put ``str_clk`` on the falling ``core_clk`` edge, half a period off the stream data.
+     - medium
+     - The views stage puts the arcs on the rising edge that launches ``str_clk``.
+     - ``make handoff-check``, ``handoff-check-bad``
+   * - 38
+     - The reset check's bench held ``spi_cs_n`` high from time zero, so a random start left the frame mark set and the ID read as zero.
+     - low
+     - The bench pulses ``spi_cs_n`` during reset and sends an empty frame before the read. The two-state run starts from eight random states.
+     - ``make xcheck``, ``xcheck-bad``

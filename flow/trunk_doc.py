@@ -127,7 +127,9 @@ def write(reports, rows, run, commit):
         "-------",
         "",
         "The specification sets four clock targets at the slow corner. ``make check-clock`` judges them from the same "
-        "reports (flow/check_clock.py), and the typical and fast figures are given beside them.",
+        "reports (flow/check_clock.py), and the typical and fast figures are given beside them. Unlike the tables "
+        f"below, the judged figures take {check_clock.OCV:.0%} on-chip variation: the latest arrival late and the "
+        "earliest early.",
         "",
     ]
     target_rows = []
