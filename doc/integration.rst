@@ -1,7 +1,7 @@
 Kloof-BBM integration
 =====================
 
-Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, so you bond it as it is and add nothing but the seal ring and the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
+Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
 The chip has not passed its full sign-off yet (see README.rst). Until it does, treat the views as preliminary and take them again from the run that signs off.
 
@@ -161,7 +161,7 @@ The layout part found the 63 bond pads of the list in ``bbm_chip_power.v`` on th
 Die, pad ring and bond pads
 ---------------------------
 
-The die is 2,260 x 2,260 um and pad-limited (plan). Each side has 20 slots of 81 um between 180 x 180 um corner cells, and every pad is 80 x 180 um. Each signal and supply pad has a 70 x 70 um bond pad outside its bond edge, with every metal up to TopMetal2 and a passivation opening, so the pad rows sit 140 um inside the die edge and the bond pad centres 105 um inside it. Along a side the bond pad of slot s has its centre 361 + 81 s um from the west or south die edge (hand-off run, ``bbm_chip_bondpads.csv``). A 70 um band for the seal ring lies outside the bond pads. The GDS has no seal ring in it, so you add your own there.
+The die is 2,260 x 2,260 um and pad-limited (plan). Each side has 20 slots of 81 um between 180 x 180 um corner cells, and every pad is 80 x 180 um. Each signal and supply pad has a 70 x 70 um bond pad outside its bond edge, with every metal up to TopMetal2 and a passivation opening, so the pad rows sit 140 um inside the die edge and the bond pad centres 105 um inside it. Along a side the bond pad of slot s has its centre 361 + 81 s um from the west or south die edge (hand-off run, ``bbm_chip_bondpads.csv``). A 70 um band outside the bond pads holds the seal ring.
 
 Slots count from the south end of the west and east sides and from the west end of the north and south sides. Unlisted slots hold I/O fillers.
 
@@ -203,10 +203,17 @@ Supplies
 
 The corners are those of the kit's libraries at 125, 25 and -40 C. The memories have no view at -40 C, so their -55 C view stands in at the fast corner. The core grid is fed only from the ``VDD`` and ``VSS`` pads, through the core ring. The pad and filler cells abut into a ring that joins every pad of one supply around the die. Connect every supply pad on the board.
 
+Seal ring and fill
+------------------
+
+The layout stream holds the seal ring and the fill in the top cell ``bbm_chip``, with no cell above them. Neither is in the database, the DEF, the abstract or the netlists. The seal ring was drawn by the kit's ``sealring.py`` for the 2,260 um die and lies 25 to 53 um inside the die edge. The fill was drawn by the kit's ``filler.py`` on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 (layer datatype 22), with narrower gaps between the metal squares than the kit's defaults so that every 800 um window over the logic reaches 25%. Device-layer fill stays off the outline of every memory, pad, corner cell, I/O filler and bond pad, and Metal1 to Metal4 fill stays out of the memories. The global densities and worst windows after fill are given in runs/fill.rst, and the kit's density rules pass on the stream.
+
+Sign-off extracts the layout without its fill. An extraction with the fill as a grounded net (``make fill-coupling``) costs the worst setup path 50 ps at the slow corner, against 0.433 ns of slack, and no hold path loses slack. If you extract the chip yourself, include the fill or keep that margin.
+
 Keep-out for the monitor
 ------------------------
 
-The south-west corner of the core, 300 x 300 um from (376.32, 374.22) to (676.32, 674.22) um (hand-off run, ``build/final/bbm_chip.def``), is kept free for the process and temperature monitor and its clamp. No cell is placed there and no signal wire crosses it on Metal1 to TopMetal1. Supply wiring may cross it, and in the hand-off run five ``VDD`` and five ``VSS`` straps on TopMetal2 do. The four supply pads in the west slots 0 to 3 lie beside it, so no digitizer signal runs past it. The monitor is not part of these views, and no port or net of the chip is reserved for it.
+The south-west corner of the core, 300 x 300 um from (376.32, 374.22) to (676.32, 674.22) um (hand-off run, ``build/final/bbm_chip.def``), is kept free for the process and temperature monitor and its clamp. No cell is placed there and no signal wire crosses it on Metal1 to TopMetal1. Supply wiring may cross it, and in the hand-off run five ``VDD`` and five ``VSS`` straps on TopMetal2 do. The four supply pads in the west slots 0 to 3 lie beside it, so no digitizer signal runs past it. The monitor is not part of these views, and no port or net of the chip is reserved for it. The keep-out is filled like the rest of the die, because the 800 um window over it fell to 22 to 24% on Metal2 to Metal4 without fill, under the kit's 25% minimum. When you place the monitor, remove every fill shape inside its outline (and its spacing to the fill), then run the kit's density rules on the whole stream again. The monitor's own layout must bring that window back to 25% on every metal.
 
 Clocks
 ------

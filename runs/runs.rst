@@ -60,3 +60,30 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0
      - 619,355
+   * - Sign-off with the density rules, unfilled stream (runs/fill.rst)
+     - e47a84c
+     - GDS, sign-off
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 17 density items (AFil.g, GFil.g, M1 to M5 .j and Fil.h)
+     - 619,355
+   * - Fill stage, seal ring and fill coupling (runs/fill.rst)
+     - d5e838c
+     - filled GDS
+     - +0.384 with fill (estimate)
+     - 0.000
+     - +0.131 (fast, with fill)
+     - n/a
+     - density met (own report)
+     - 619,355
+   * - Sign-off of the filled chip, clean checkout, SIGNOFF PASS (runs/signoff_filled.rst)
+     - 897e734
+     - filled GDS, sign-off
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 619,355

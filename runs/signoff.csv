@@ -1,9 +1,9 @@
 name,figure,value
 bbm_chip,bench_bucket_rate_mhz,99.939
-bbm_chip,bench_idle_from_ns,1.30139e+06
-bbm_chip,bench_idle_to_ns,1.31933e+06
-bbm_chip,bench_power_from_ns,1.34751e+06
-bbm_chip,bench_power_to_ns,1.42948e+06
+bbm_chip,bench_idle_from_ns,1.30652e+06
+bbm_chip,bench_idle_to_ns,1.32445e+06
+bbm_chip,bench_power_from_ns,1.35263e+06
+bbm_chip,bench_power_to_ns,1.43461e+06
 bbm_chip,cell_area_um2,619355
 bbm_chip,core_area_um2,2.28397e+06
 bbm_chip,die_area_um2,5.1076e+06
@@ -13,7 +13,7 @@ bbm_chip,hold_slack_ns,0.127782
 bbm_chip,max_delays_ns,7.5
 bbm_chip,multicycles,3
 bbm_chip,period_ns,7.505
-bbm_chip,power_mw,83.9358
+bbm_chip,power_mw,83.9393
 bbm_chip,setup_slack_ns,0.433304
 bbm_chip,synth_cells,32887
 bbm_chip,timed_endpoints,19049
