@@ -3,7 +3,7 @@ Kloof-BBM integration
 
 Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
-The chip has not passed its full sign-off yet (see README.rst). Until it does, treat the views as preliminary and take them again from the run that signs off.
+The views are those of release 1.0, whose run gave SIGNOFF PASS (README.rst and doc/release.rst).
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
 
@@ -209,6 +209,11 @@ Seal ring and fill
 The layout stream holds the seal ring and the fill in the top cell ``bbm_chip``, with no cell above them. Neither is in the database, the DEF, the abstract or the netlists. The seal ring was drawn by the kit's ``sealring.py`` for the 2,260 um die and lies 25 to 53 um inside the die edge. The fill was drawn by the kit's ``filler.py`` on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 (layer datatype 22), with narrower gaps between the metal squares than the kit's defaults so that every 800 um window over the logic reaches 25%. Device-layer fill stays off the outline of every memory, pad, corner cell, I/O filler and bond pad, and Metal1 to Metal4 fill stays out of the memories. The global densities and worst windows after fill are given in runs/fill.rst, and the kit's density rules pass on the stream.
 
 Sign-off extracts the layout without its fill. An extraction with the fill as a grounded net (``make fill-coupling``) costs the worst setup path 50 ps at the slow corner, against 0.433 ns of slack, and no hold path loses slack. If you extract the chip yourself, include the fill or keep that margin.
+
+Power
+-----
+
+On the testbench's sustained workload (the ``workload`` run, one bucket every dco cycle with the regions open and both banks in use), sign-off gives 83.9 mW at the typical corner: 20.2 mW in the memories, 13.7 mW in the pads, 11.7 mW in the clock tree and the rest in the logic. The standard cells alone take 39.751 mW at full load and 3.784 mW in the bench's idle window (no beam, regions gated), 9.52% of full load against the specification's 15% (``make power-ratio`` on the final netlist with extracted wires, runs/signoff_filled.rst). Glitch power is not included, because the activity comes from a run without cell delays.
 
 Keep-out for the monitor
 ------------------------
