@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Kloof-BBM is the filled and sealed chip ``bbm_chip`` in IHP SG13G2, with its hand-off views. The release commit is tagged ``v1.0``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds the chip from the RTL and ends in SIGNOFF PASS with every check of the project's own passing, and ``make handoff`` writes the views. The release run is recorded in runs/release.rst.
+Release 1.0 of Kloof-BBM is the filled and sealed chip ``bbm_chip`` in IHP SG13G2, with its hand-off views. The release commit is 0d28169, tagged ``v1.0``. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds the chip from the RTL and ends in SIGNOFF PASS with every check of the project's own passing, and ``make handoff`` writes the views. The release run gave ``SIGNOFF PASS bbm_chip: 29 passed`` with the recorded figures compared, and is recorded in runs/release.rst.
 
 What you receive
 ----------------

@@ -87,3 +87,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 619,355
+   * - Release run 1.0, clean checkout, --release, SIGNOFF PASS (runs/release.rst)
+     - 0d28169
+     - filled GDS, sign-off, hand-off views
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 619,355
