@@ -168,3 +168,4 @@ include tests/own.mk
 include flow/paths.mk
 include tests/handoff/handoff.mk
 include tb/bench.mk
+include eco/eco.mk

@@ -202,3 +202,44 @@ The plan was reviewed against the requirements before the RTL was written, by re
      - low
      - The bench pulses ``spi_cs_n`` during reset and sends an empty frame before the read. The two-state run starts from eight random states.
      - ``make xcheck``, ``xcheck-bad``
+
+ECO 1
+-----
+
+The change of release 1.1, which judges markers in windows centred on bucket 0, was reviewed against the requirements, the interface as built and the run-control RTL before the patch was written. Its rows keep the numbers of that review. The patched model has a test for each case of the interface's table of marker windows, and the patched bench a run for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 11
+     - A marker on bucket 2 and none on bucket 0 gave errors in two windows, so the chip lost alignment and the period where release 1.0 only set ``MARK_ERR``. A missing marker with a stray one in the same turn failed the same way.
+     - high
+     - A marker on buckets 2 to 127 is an error of the window before it, on 128 to 254 of the window after it. The error registers turn over at bucket 128.
+     - ``windows`` and ``windows_edge`` (bucket 2, bucket 254, missing with a stray marker on bucket 100), each keeping alignment and the period with ``MARK_ERR`` and header bit 5
+   * - 12
+     - With ``RUN`` cleared and a word lost in the last turn of a period, the window error was charged to the turn after it, so 155 shifted sums were drained without header bit 5.
+     - high
+     - An error belongs to the period that holds the bucket on which it is seen, bucket 255 to the period that it ends. Header bit 5 means that a turn of the period may be shifted by a slipped word.
+     - ``last_turn`` (a lost word in the last turn of a running period and of a stopped run, drained header with bit 5 and ``MARK_ERR``)
+   * - 13
+     - Copying the fan-in cones of every changed register would rebuild most of run control, so the enable and four-macro swap paths would be rebuilt from new cells in gaps.
+     - high
+     - The ECO cuts at the net. Only the logic that drives the repeated-error term and the D inputs of the two error registers is replaced, and the rest keeps its cells and wires. The netlist is proved equal to the patched RTL, and the enable and swap paths are timed with the new gates in series.
+     - ``make eco1`` record (cells added, removed, nets rerouted against the ECO's goals), sign-off ``frozen`` on the clock tree, enable and swap slack before and after
+   * - 14
+     - With a marker that stays one bucket early, the second window error is seen on the marker word itself, which is dropped, so the chip realigns one turn later than release 1.0.
+     - low
+     - The interface gives the realignment for a marker that stays early and one that stays late. Realigning on the dropped marker would need logic outside the cut of row 13.
+     - ``slips`` (realignment turn, ``BROKEN``)
+   * - 15
+     - The final database is filled on every row, so new cells have no room, and the removed filler cells count as moved start cells.
+     - low
+     - The ECO removes filler cells where the new cells go and fills again, and the ``[frozen]`` table lists filler cells and the removed logic under ``except`` with the reason.
+     - ECO sign-off ``frozen``
+

@@ -165,7 +165,7 @@ The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap,
 
 Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. A marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker.
 
-A marker one bucket off its place. Turns are judged from wrap to wrap of the chip's own counter, so a marker one bucket early and one bucket late are not treated alike:
+A marker one bucket off its place in release 1.0. Turns are judged from wrap to wrap of the chip's own counter, so a marker one bucket early and one bucket late are not treated alike:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,58 @@ A marker one bucket off its place. Turns are judged from wrap to wrap of the chi
      - Bucket 0 without the marker and the marker on bucket 1 are errors in the same turn. ``MARK_ERR`` sets, the chip stays aligned and a period in progress goes on. Its buckets are counted as before, and bit 5 of its frame header is set.
 
 Both outcomes are kept as built. Treating them alike needs an error window centred on bucket 0, a change to run control after the RTL freeze. Neither case puts a bucket into a sum under a wrong index: the early marker costs the period in progress, which ``BROKEN`` reports, and the late one is reported by ``MARK_ERR``. A marker that stays one bucket off makes the chip unaligned after two turns in either direction.
+
+Marker windows in release 1.1. Release 1.1 (ECO 1) judges markers in windows centred on bucket 0, so that a marker one bucket early and one bucket late are treated alike. Everything else stays as in release 1.0: wraps, run states, the swap, ports and registers.
+
+- The window of turn k holds bucket 255 of turn k-1 and buckets 0 and 1 of turn k. Its marker is due on bucket 0. A marker on bucket 255 or 1 of the window, or no marker on bucket 0, is one marker error of that window, however many of these it holds.
+- A marker on buckets 2 to 127 is an error of the window before it, and on buckets 128 to 254 an error of the window after it. Buckets 128 of turn k-1 to 127 of turn k are therefore judged together as window k.
+- Each error sets ``MARK_ERR``, and sets bit 5 of the header of the period that holds the bucket on which it is seen. At a period end, bucket 255 belongs to the period that it ends and bucket 0 to the next one. The chip stays aligned, the bucket count goes on and the period in progress continues. Bit 5 of a header therefore means that a turn of the period may hold buckets shifted by one.
+- Errors in two windows in a row make the chip unaligned at the bucket on which the second window's error is seen. That word is dropped, and the rules of release 1.0 follow: buckets are discarded up to the next marker, ``BROKEN`` sets in ``ACCUMULATE``, and the run goes to ``FILL`` at the realigning marker if ``RUN`` is set there.
+
+In the table, the marker due on bucket 0 of turn k is moved or missing. Where the case lies across a period end, the wrap of turn k ends period P and starts period P+1. A lost word is one digitizer word that never reaches the core in turn k-1, so every later marker comes one bucket early until the chip realigns. An extra word does the opposite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - Marker on bucket 255 of turn k-1 once
+     - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, realigned on the marker of turn k+1, period broken.
+     - One error of window k, seen on bucket 255 and on bucket 0. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P and in P+1.
+   * - Marker on bucket 1 once
+     - One error in turn k. ``MARK_ERR``, the period goes on.
+     - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+   * - Marker on bucket 2 once
+     - As on bucket 1.
+     - One error of window k (bucket 2 belongs to the window before it). As on bucket 1.
+   * - Marker on bucket 254 of turn k-1 once
+     - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, period broken.
+     - One error of window k (bucket 254 belongs to the window after it), seen on bucket 254 and on bucket 0. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P and in P+1.
+   * - Marker missing once
+     - One error in turn k. ``MARK_ERR``, the period goes on.
+     - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+   * - Marker missing, stray marker on bucket 100 of turn k
+     - One error in turn k. ``MARK_ERR``, the period goes on.
+     - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+   * - Two markers in one window (buckets 0 and 1 of turn k, or 255 of turn k-1 and 0 of turn k)
+     - One error, in turn k or in turn k-1. ``MARK_ERR``, the period goes on.
+     - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 for the marker on bucket 1, in P for the marker on bucket 255.
+   * - Marker that stays one bucket early (a lost word in turn k-1)
+     - Unaligned at bucket 0 of turn k. Realigned on the second early marker, which ends turn k, so the chip counts from there.
+     - Error of window k. The second early marker, on bucket 255 of turn k, is the error of window k+1: unaligned there, and the marker is dropped. Realigned on the third early marker, one turn later than in release 1.0. In ``ACCUMULATE``, ``BROKEN`` sets.
+   * - Marker that stays one bucket late (an extra word in turn k-1)
+     - Error of turn k on buckets 0 and 1. Unaligned at bucket 0 of turn k+1, whose word is dropped, and realigned on the next word, the second late marker.
+     - The same, with errors of windows k and k+1.
+   * - Lost word in the last turn of a running period
+     - Unaligned at the bucket 0 that would end P. P is broken and starts again in the same bank, and no frame is sent for it.
+     - P ends at the wrap with bit 5 set and is drained. P+1 starts with bit 5 set, is broken at the second early marker, and starts again after the realignment on the third.
+   * - Lost word in the last turn of a stopped run (``RUN`` cleared)
+     - Unaligned at the bucket 0 that would end P. P is broken and never drained, and the chip goes to ``IDLE`` at the realignment.
+     - P ends at the wrap with bit 5 set and is drained. ``EMPTY`` follows, unaligned at the second early marker (``BROKEN`` stays clear outside ``ACCUMULATE``), and ``IDLE`` at the realignment on the third.
+
+Each single case in the table keeps the chip aligned in release 1.1 when the windows before and after it hold no error.
 
 Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn.
 
