@@ -206,7 +206,7 @@ The plan was reviewed against the requirements before the RTL was written, by re
 ECO 1
 -----
 
-The change of release 1.1, which judges markers in windows centred on bucket 0, was reviewed against the requirements, the interface as built and the run-control RTL before the patch was written. Its rows keep the numbers of that review. The patched model has a test for each case of the interface's table of marker windows, and the patched bench a run for each.
+The change of release 1.1, which judges markers in windows centred on bucket 0, was reviewed against the requirements, the interface as built and the run-control RTL before the patch was written. Its rows keep the numbers of that review. Rows 16 to 21 were found when the interface's table of marker windows and the RTL patch were read against the specification again, before the ECO stage was written. The patched model has a test for each case of the interface's table of marker windows, and the patched bench a run for each.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ The change of release 1.1, which judges markers in windows centred on bucket 0, 
      - Fix or reason for none
      - Covered by
    * - 11
-     - A marker on bucket 2 and none on bucket 0 gave errors in two windows, so the chip lost alignment and the period where release 1.0 only set ``MARK_ERR``. A missing marker with a stray one in the same turn failed the same way.
+     - A marker on bucket 2 and none on bucket 0 gave errors in two windows, so the chip lost alignment and the period where release 1.0 only set ``MARK_ERR``. A missing marker with a stray one on buckets 2 to 127 of the same turn failed the same way.
      - high
      - A marker on buckets 2 to 127 is an error of the window before it, on 128 to 254 of the window after it. The error registers turn over at bucket 128.
      - ``windows`` and ``windows_edge`` (bucket 2, bucket 254, missing with a stray marker on bucket 100), each keeping alignment and the period with ``MARK_ERR`` and header bit 5
@@ -242,4 +242,33 @@ The change of release 1.1, which judges markers in windows centred on bucket 0, 
      - low
      - The ECO removes filler cells where the new cells go and fills again, and the ``[frozen]`` table lists filler cells and the removed logic under ``except`` with the reason.
      - ECO sign-off ``frozen``
-
+   * - 16
+     - An extra word in the last turn of a period shifts its later buckets, but the missing marker and the late one are seen in the next period, so the drained header has bit 5 clear. Release 1.0 behaves the same, and ECO 1 mends only the lost-word direction.
+     - high
+     - Open. Charging the error on the ending wrap to both periods needs the ended-period header register, outside the cut of row 13, and would flag the period before every missing marker at a period end. The interface states the limit and what to do when bit 5 and ``BROKEN`` come together at a period start.
+     - Interface, marker windows (extra word in the last turn of a period); ``last_turn``
+   * - 17
+     - A missing marker with a stray one on bucket 200 of the same turn gives errors in windows k and k+1, so release 1.1 loses alignment where release 1.0 set only ``MARK_ERR``. The mirror case now keeps alignment.
+     - medium
+     - Accepted as the cost of a window centred on bucket 0. Both double faults are in the interface's table.
+     - Model tests of both cases; ``windows``
+   * - 18
+     - A word lost in the last turn of a stopped run now loses alignment in ``EMPTY``. The RTL keeps ``EMPTY`` while unaligned and goes to ``IDLE`` at the realignment, while the model went to ``IDLE`` at the loss, so with ``RUN`` set again in the gap the model reached ``FILL`` one turn early.
+     - medium
+     - The interface states the RTL's behaviour, which needs no logic change, and the patched model follows it.
+     - Model test of the case; ``last_turn``
+   * - 19
+     - A word lost in the ``FILL`` turn now starts the first period and breaks it one turn later, so ``BROKEN`` sets at a run start where release 1.0 realigned inside ``FILL``.
+     - low
+     - Accepted, and stated in the interface with the case of a word lost in the ``IDLE`` turn before ``FILL``.
+     - Model tests of both cases; ``slips``
+   * - 20
+     - The alignment rule and the note on the release 1.0 table read as if they held for release 1.1.
+     - low
+     - Both are marked as release 1.0, and the rule points to the marker windows.
+     - Interface, runs, periods and banks
+   * - 21
+     - The tests that rows 11, 12 and 14 name, the patched model and the ``[frozen]`` table did not exist yet.
+     - medium
+     - The model, vector and bench patches carry a case for every row of the interface's table, and the ECO's sign-off configuration has its ``[frozen]`` table and goals.
+     - ``make eco1-model``; sign-off of ``bbm_chip_eco1`` (``bench``, ``frozen``, goals)

@@ -163,7 +163,7 @@ Runs, periods and banks
 
 The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap, and turns are counted on wraps, never on the marker.
 
-Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. A marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker.
+Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. In release 1.0, a marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker. Release 1.1 replaces this rule by the marker windows below.
 
 A marker one bucket off its place in release 1.0. Turns are judged from wrap to wrap of the chip's own counter, so a marker one bucket early and one bucket late are not treated alike:
 
@@ -178,7 +178,7 @@ A marker one bucket off its place in release 1.0. Turns are judged from wrap to 
    * - One bucket late, once (on bucket 1)
      - Bucket 0 without the marker and the marker on bucket 1 are errors in the same turn. ``MARK_ERR`` sets, the chip stays aligned and a period in progress goes on. Its buckets are counted as before, and bit 5 of its frame header is set.
 
-Both outcomes are kept as built. Treating them alike needs an error window centred on bucket 0, a change to run control after the RTL freeze. Neither case puts a bucket into a sum under a wrong index: the early marker costs the period in progress, which ``BROKEN`` reports, and the late one is reported by ``MARK_ERR``. A marker that stays one bucket off makes the chip unaligned after two turns in either direction.
+Release 1.0 keeps both outcomes as built. Treating them alike needs an error window centred on bucket 0, a change to run control after the RTL freeze. Neither case puts a bucket into a sum under a wrong index: the early marker costs the period in progress, which ``BROKEN`` reports, and the late one is reported by ``MARK_ERR``. A marker that stays one bucket off makes the chip unaligned after two turns in either direction.
 
 Marker windows in release 1.1. Release 1.1 (ECO 1) judges markers in windows centred on bucket 0, so that a marker one bucket early and one bucket late are treated alike. Everything else stays as in release 1.0: wraps, run states, the swap, ports and registers.
 
@@ -230,7 +230,28 @@ In the table, the marker due on bucket 0 of turn k is moved or missing. Where th
      - Unaligned at the bucket 0 that would end P. P is broken and never drained, and the chip goes to ``IDLE`` at the realignment.
      - P ends at the wrap with bit 5 set and is drained. ``EMPTY`` follows, unaligned at the second early marker (``BROKEN`` stays clear outside ``ACCUMULATE``), and ``IDLE`` at the realignment on the third.
 
-Each single case in the table keeps the chip aligned in release 1.1 when the windows before and after it hold no error.
+   * - Marker missing, stray marker on bucket 200 of turn k
+     - One error in turn k. ``MARK_ERR``, the period goes on.
+     - Errors of window k (bucket 0) and window k+1 (bucket 200). Unaligned at bucket 200, realigned on the marker of turn k+1. In ``ACCUMULATE``, ``BROKEN`` sets and the period starts again.
+   * - Stray marker on bucket 200 of turn k-1, marker of turn k missing
+     - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, realigned on the marker of turn k+1, period broken.
+     - One error of window k. ``MARK_ERR``, the period goes on.
+   * - Lost word in the last turn of a stopped run, ``RUN`` set again before the third early marker
+     - ``RUN`` is sampled at the realignment: ``FILL`` there.
+     - ``STATE`` stays ``EMPTY`` while the chip is unaligned, and the realigning marker ends ``EMPTY`` as a wrap does, so the chip goes to ``IDLE`` there whatever ``RUN`` is. ``FILL`` follows at the next wrap, one turn later than a realignment from ``ACCUMULATE``.
+   * - Lost word in the ``FILL`` turn
+     - Unaligned at the bucket 0 that would end ``FILL`` (``BROKEN`` stays clear), realigned on the second early marker, ``FILL`` again, and the first period starts after it.
+     - The wrap ends ``FILL`` and the first period starts with bit 5 set. The second early marker, at the end of its first turn, breaks it (``BROKEN``), and it starts again after the realignment on the third, with header bit 6 set.
+   * - Lost word in the ``IDLE`` turn before ``FILL``
+     - Unaligned at the bucket 0 that would start ``FILL``, realigned on the second early marker, ``FILL`` there.
+     - ``FILL`` starts at the wrap, the second early marker ends it unaligned (``BROKEN`` stays clear), and ``FILL`` starts again at the realignment on the third. The first period starts one turn later than in release 1.0.
+   * - Extra word in the last turn of a period
+     - The missing marker on bucket 0 and the marker on bucket 1 are seen in P+1. P is drained with bit 5 clear, although its buckets after the extra word are shifted by one. The late marker of the next turn breaks P+1.
+     - The same.
+
+Each single case in the table keeps the chip aligned in release 1.1 when the windows before and after it hold no error. A lost word and an extra word in the same turn raise no marker error.
+
+Header bit 5 does not cover every slipped word. A word lost in the last turn of a period shows on bucket 255, which belongs to that period, so its header has bit 5 set. An extra word there shows only on bucket 0 of the next turn, which belongs to the next period, so the header of the period that holds the shifted buckets has bit 5 clear in both releases. If bit 5 is set in a period and ``BROKEN`` sets during its first turn, treat the period before it as suspect too.
 
 Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn.
 
