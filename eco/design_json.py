@@ -26,4 +26,5 @@ bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
 design["model"] = moved(design["model"])
 
 out.write_text(json.dumps(design, indent=2) + "\n")
+(out.parent / "rtl.f").write_text("".join(f"{path}\n" for path in design["files"]))
 print(f"eco1: wrote {out} with {len(design['files'])} sources and {len(bench['plusargs'])} bench runs")

@@ -28,3 +28,92 @@ $(ECO1_DESIGN): FORCE
 # Model tests of the patched model, vectors included
 eco1-model: eco1-src
 	python3 -m pytest -q $(ECO1_SRC)/tests/test_model.py
+
+# Synthesis of the patched RTL, with the release's script and constraints
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_RTL = $(shell cat $(ECO1_DIR)/rtl.f)
+ECO1_SYNTH_RUN := env BBM_TOP=$(TOP) BBM_OUT=$(ECO1_SYNTH_DIR) BBM_FILES=$(ECO1_DIR)/rtl.f BBM_SDC=$(FUNC_SDC) \
+  BBM_THREADS=$(THREADS) BBM_LIBS="$(SLOW_LIBS)" BBM_LEFS="$(KIT_LEFS)" $(SYNTH) tools/synth.tcl
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_DESIGN) FORCE
+	$(call stage,$(ECO1_SYNTH_DIR),$(ECO1_DESIGN) $(ECO1_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(ECO1_NETLIST),$(ECO1_SYNTH_RUN))
+
+# Functional patch: the cut in the released netlist and the cells that replace it
+ECO1_PATCH_DIR := $(ECO1_DIR)/patch
+ECO1_EDITS := $(ECO1_PATCH_DIR)/edits.tcl
+ECO1_PATCH_RUN := python3 flow/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO1_NETLIST) \
+  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --cut eco/eco1_cut.json --out $(ECO1_PATCH_DIR)
+
+.PHONY: eco1 eco1-patch eco1-layout eco1-final eco1-gds eco1-extract eco1-equiv
+
+eco1-patch: $(ECO1_EDITS)
+
+$(ECO1_EDITS): $(ECO1_NETLIST) $(FINAL_DB) FORCE
+	$(call stage,$(ECO1_PATCH_DIR),$(FINAL_NETLIST) $(ECO1_NETLIST) eco/eco1_cut.json flow/eco_patch.py,$(ECO1_EDITS) $(ECO1_PATCH_DIR)/patch.json,$(ECO1_PATCH_RUN))
+
+# Patch, placement of the new cells and routing of the touched nets on the released database
+ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
+ECO1_ROUTE_DB := $(ECO1_LAYOUT_DIR)/route.odb
+ECO1_LAYOUT_RUN := env BBM_IN=$(FINAL_DB) BBM_EDITS=$(ECO1_EDITS) BBM_NEW_CELLS=$(ECO1_PATCH_DIR)/new_cells.txt \
+  BBM_TOUCHED=$(ECO1_PATCH_DIR)/touched_nets.txt BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) \
+  BBM_OUT=$(ECO1_LAYOUT_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit flow/eco1.tcl
+
+eco1-layout: $(ECO1_ROUTE_DB)
+
+$(ECO1_ROUTE_DB): $(ECO1_EDITS) FORCE
+	$(call stage,$(ECO1_LAYOUT_DIR),$(FINAL_DB) $(ECO1_EDITS) $(ECO1_PATCH_DIR)/new_cells.txt $(ECO1_PATCH_DIR)/touched_nets.txt flow/eco1.tcl $(BACKEND_SHARED),$(ECO1_ROUTE_DB),$(ECO1_LAYOUT_RUN))
+
+# Fill cells, checks and the views that sign-off reads, as for the release
+ECO1_FINAL_DIR := $(ECO1_DIR)/final
+ECO1_FINAL_DB := $(ECO1_FINAL_DIR)/final.odb
+ECO1_FINAL_DEF := $(ECO1_FINAL_DIR)/$(TOP).def
+ECO1_FINAL_NETLIST := $(ECO1_FINAL_DIR)/$(TOP).v
+ECO1_FINAL_RUN := env BBM_IN=$(ECO1_ROUTE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(ECO1_FINAL_DIR) \
+  BBM_TOP=$(TOP) BBM_THREADS=$(THREADS) $(PNR) -exit flow/final.tcl
+
+eco1-final: $(ECO1_FINAL_DB)
+
+$(ECO1_FINAL_DB): $(ECO1_ROUTE_DB) FORCE
+	$(call stage,$(ECO1_FINAL_DIR),$(ECO1_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(BACKEND_SHARED),$(ECO1_FINAL_DB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST),$(ECO1_FINAL_RUN))
+
+# Stream, seal ring and fill, as for the release
+ECO1_GDS_DIR := $(ECO1_DIR)/gds
+ECO1_MERGED_GDS := $(ECO1_GDS_DIR)/$(TOP).gds
+ECO1_GDS := $(ECO1_FINAL_DIR)/$(TOP).gds
+ECO1_SEAL_FILL_DIR := $(ECO1_DIR)/fill
+ECO1_GDS_RUN := env BBM_DEF=$(ECO1_FINAL_DEF) BBM_GDS=$(ECO1_MERGED_GDS) $(GDS_PYTHON) flow/gds.py
+ECO1_FILL_RUN := env BBM_IN=$(ECO1_MERGED_GDS) BBM_DEF=$(ECO1_FINAL_DEF) BBM_GDS=$(ECO1_GDS) BBM_OUT=$(ECO1_SEAL_FILL_DIR) \
+  BBM_THREADS=$(THREADS) $(GDS_PYTHON) flow/fill.py
+
+$(ECO1_MERGED_GDS): $(ECO1_FINAL_DB) FORCE
+	$(call stage,$(ECO1_GDS_DIR),$(ECO1_FINAL_DEF) $(ECO1_FINAL_DIR)/views.txt flow/gds.py,$(ECO1_MERGED_GDS),$(ECO1_GDS_RUN))
+
+eco1-gds: $(ECO1_GDS)
+
+$(ECO1_GDS): $(ECO1_MERGED_GDS) FORCE
+	$(call stage,$(ECO1_SEAL_FILL_DIR),$(ECO1_MERGED_GDS) $(ECO1_FINAL_DEF) flow/fill.py flow/density.py $(SEAL_FILL_KIT),$(ECO1_GDS) $(ECO1_SEAL_FILL_DIR)/density.txt,$(ECO1_FILL_RUN))
+
+# Parasitics of every corner
+ECO1_EXTRACT_DIR := $(ECO1_DIR)/extract
+ECO1_EXTRACT_RUN := env BBM_DEF=$(ECO1_FINAL_DEF) BBM_VIEWS=$(ECO1_FINAL_DIR)/views.txt BBM_OUT=$(ECO1_EXTRACT_DIR) $(EXTRACT) flow/extract.tcl
+
+eco1-extract: $(ECO1_EXTRACT_DIR)/typ.spef
+
+$(ECO1_EXTRACT_DIR)/typ.spef: $(ECO1_FINAL_DB) FORCE
+	$(call stage,$(ECO1_EXTRACT_DIR),$(ECO1_FINAL_DEF) $(ECO1_FINAL_DIR)/views.txt flow/extract.tcl tools/tools.mk,$(addprefix $(ECO1_EXTRACT_DIR)/,slow.spef typ.spef fast.spef),$(ECO1_EXTRACT_RUN))
+
+eco1: $(ECO1_GDS) $(ECO1_EXTRACT_DIR)/typ.spef
+
+# Equivalence of the patched and of the final netlist with the patched RTL
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
+ECO1_EQUIV_ENV = env TOP=$(TOP) RTL="$(ECO1_RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV)
+ECO1_EQUIV_INPUTS = $(ECO1_DESIGN) $(ECO1_RTL) tools/equiv.sh $(wildcard tools/pads/*.v) tools/tools.mk
+
+eco1-equiv: $(ECO1_FINAL_DB)
+	$(call stage,$(ECO1_EQUIV_DIR)/patch,$(ECO1_EQUIV_INPUTS) $(ECO1_LAYOUT_DIR)/patch.v,$(ECO1_EQUIV_DIR)/patch/result.txt,$(ECO1_EQUIV_ENV) tools/equiv.sh $(ECO1_LAYOUT_DIR)/patch.v $(ECO1_EQUIV_DIR)/patch $(ECO1_SYNTH_DIR)/stages)
+	$(call stage,$(ECO1_EQUIV_DIR)/final,$(ECO1_EQUIV_INPUTS) $(ECO1_FINAL_NETLIST),$(ECO1_EQUIV_DIR)/final/result.txt,$(ECO1_EQUIV_ENV) tools/equiv.sh $(ECO1_FINAL_NETLIST) $(ECO1_EQUIV_DIR)/final $(ECO1_SYNTH_DIR)/stages)
