@@ -117,3 +117,41 @@ ECO1_EQUIV_INPUTS = $(ECO1_DESIGN) $(ECO1_RTL) tools/equiv.sh $(wildcard tools/p
 eco1-equiv: $(ECO1_FINAL_DB)
 	$(call stage,$(ECO1_EQUIV_DIR)/patch,$(ECO1_EQUIV_INPUTS) $(ECO1_LAYOUT_DIR)/patch.v,$(ECO1_EQUIV_DIR)/patch/result.txt,$(ECO1_EQUIV_ENV) tools/equiv.sh $(ECO1_LAYOUT_DIR)/patch.v $(ECO1_EQUIV_DIR)/patch $(ECO1_SYNTH_DIR)/stages)
 	$(call stage,$(ECO1_EQUIV_DIR)/final,$(ECO1_EQUIV_INPUTS) $(ECO1_FINAL_NETLIST),$(ECO1_EQUIV_DIR)/final/result.txt,$(ECO1_EQUIV_ENV) tools/equiv.sh $(ECO1_FINAL_NETLIST) $(ECO1_EQUIV_DIR)/final $(ECO1_SYNTH_DIR)/stages)
+
+# Enable and swap paths before and after, with the replaced and the new cells in series
+ECO1_PATHS_DIR := $(ECO1_DIR)/paths
+ECO1_PATHS_RUN = env BBM_SDC=$(FUNC_SDC) BBM_THREADS=$(THREADS) BBM_CORNER=$$corner
+
+.PHONY: eco1-paths eco1-paths-bad
+
+eco1-paths: eco1-extract
+	@mkdir -p $(ECO1_PATHS_DIR)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  open(sys.argv[2], "w").write("".join(c["name"] + "\n" for c in r["cells_removed"])); \
+	  open(sys.argv[3], "w").write("".join(c["name"] + "\n" for c in r["cells_added"]))' \
+	  $(ECO1_PATCH_DIR)/patch.json $(ECO1_PATHS_DIR)/release_cells.txt $(ECO1_PATHS_DIR)/eco_cells.txt
+	for corner in slow fast; do \
+	  $(ECO1_PATHS_RUN) BBM_IN=$(FINAL_DB) BBM_SPEF=$(EXTRACT_DIR)/$$corner.spef BBM_SERIES=$(ECO1_PATHS_DIR)/release_cells.txt \
+	    BBM_OUT=$(ECO1_PATHS_DIR)/release $(PNR) -exit flow/eco_paths.tcl > $(ECO1_PATHS_DIR)/release_$$corner.log 2>&1 || exit 1; \
+	  $(ECO1_PATHS_RUN) BBM_IN=$(ECO1_FINAL_DB) BBM_SPEF=$(ECO1_EXTRACT_DIR)/$$corner.spef BBM_SERIES=$(ECO1_PATHS_DIR)/eco_cells.txt \
+	    BBM_OUT=$(ECO1_PATHS_DIR)/eco $(PNR) -exit flow/eco_paths.tcl > $(ECO1_PATHS_DIR)/eco_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 flow/eco_compare.py $(ECO1_PATHS_DIR)/release $(ECO1_PATHS_DIR)/eco | tee $(ECO1_PATHS_DIR)/compare.txt
+
+# A series list that names a missing cell and a report short of its rows must both fail
+eco1-paths-bad: eco1-paths
+	@mkdir -p $(ECO1_PATHS_DIR)/bad/short
+	@if $(ECO1_PATHS_RUN) corner=slow BBM_CORNER=slow BBM_IN=$(ECO1_FINAL_DB) BBM_SPEF=$(ECO1_EXTRACT_DIR)/slow.spef \
+	    BBM_SERIES=tests/cases/eco/missing_cell.txt BBM_OUT=$(ECO1_PATHS_DIR)/bad/missing $(PNR) -exit flow/eco_paths.tcl \
+	    > $(ECO1_PATHS_DIR)/bad/missing.log 2>&1; then \
+	  echo "eco1-paths-bad: the missing cell passed, see $(ECO1_PATHS_DIR)/bad/missing.log"; exit 1; \
+	elif ! grep -q "eco paths: no cell" $(ECO1_PATHS_DIR)/bad/missing.log; then \
+	  echo "eco1-paths-bad: the missing cell failed elsewhere, see $(ECO1_PATHS_DIR)/bad/missing.log"; exit 1; \
+	else echo "eco1-paths-bad: the missing cell fails as it must: $$(grep -m 1 'eco paths: no cell' $(ECO1_PATHS_DIR)/bad/missing.log)"; fi
+	@head -n 5 $(ECO1_PATHS_DIR)/eco/paths_slow.txt > $(ECO1_PATHS_DIR)/bad/short/paths_slow.txt
+	@cp $(ECO1_PATHS_DIR)/eco/paths_fast.txt $(ECO1_PATHS_DIR)/bad/short/
+	@if python3 flow/eco_compare.py $(ECO1_PATHS_DIR)/release $(ECO1_PATHS_DIR)/bad/short > $(ECO1_PATHS_DIR)/bad/short.log 2>&1; then \
+	  echo "eco1-paths-bad: the short report passed, see $(ECO1_PATHS_DIR)/bad/short.log"; exit 1; \
+	elif ! grep -q "eco paths: FAIL .* of the 28" $(ECO1_PATHS_DIR)/bad/short.log; then \
+	  echo "eco1-paths-bad: the short report failed elsewhere, see $(ECO1_PATHS_DIR)/bad/short.log"; exit 1; \
+	else echo "eco1-paths-bad: the short report fails as it must: $$(grep -m 1 'eco paths: FAIL' $(ECO1_PATHS_DIR)/bad/short.log)"; fi

@@ -550,8 +550,8 @@ def main():
         return dict(sorted(tally.items()))
 
     report = {
-        "cut_nets": [{"release": old_net, "release_driver": old.driver[old_net][0], "patched": partner}
-                     for old_net, partner in old_cut],
+        "cut_nets": [{"release": old_net, "release_driver": old.driver[old_net][0], "patched": partner,
+                      "patched_driver": cut_drivers[old_net]} for old_net, partner in old_cut],
         "registers": {register: {"release_d": old.instances[register][1]["D"], "patched_d": d_nets[register]}
                       for register in registers},
         "cells_added": [{"name": name, "cell": cell, "from": source} for name, cell, _, source in copies],

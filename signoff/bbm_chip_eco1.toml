@@ -13,6 +13,39 @@ synth = "$build/eco1/synth/bbm_chip.v"
 def = "$build/eco1/final/bbm_chip.def"
 gds = "$build/eco1/final/bbm_chip.gds"
 
+# The released chip that ECO 1 starts from
+# The patch replaces the logic that drives the window select net and the D inputs of the two window
+# error registers, so those cells go. Fill cells, which are cleared where the new cells stand and
+# put back in the rest of the gaps, are not compared.
+[frozen]
+start = "$build/final/bbm_chip.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_30024_", "_56818_", "_56819_", "_56820_", "_56821_", "_56822_", "_56823_", "_56824_", "_56825_", "_56826_", "_56827_", "_56828_"]
+reason = "The ECO removes the twelve replaced logic cells that flow/eco_patch.py lists in its patch record; every other cell keeps its place."
+
+# Goals of the ECO, from the synthesized patch (build/eco1/patch/patch.json)
+# The patch adds 16 cells and removes 12, and touches 37 nets and removes 11. The detailed router
+# may move a few neighbours to clear a short, so five nets more are allowed.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 12
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 53
+
 # Pad views for every corner
 [[corner]]
 name = "slow_1p08V_125C"

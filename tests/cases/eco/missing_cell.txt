@@ -1,0 +1,1 @@
+u_core.u_run_control.no_such_cell
