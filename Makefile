@@ -144,17 +144,19 @@ bench:
 model:
 	python3 -m pytest -q tests/test_model.py
 
-# Whole sign-off from the routed chip, then the project's own checks
+# Whole sign-off of the release and of ECO 1 from the routed chip, then the project's own checks
 # The own clock and layout checks come first, since they take seconds. The checks of the netlist
-# run after a failed sign-off as well, and make then stops with its code. SIGNOFF_FLAGS passes
-# --record or --release to the sign-off command.
+# run after a failed sign-off as well, and make then stops with its code. The ECO's sign-off runs
+# after the release's, whatever that gave. SIGNOFF_FLAGS passes --record or --release to the
+# sign-off command.
 SIGNOFF_FLAGS ?=
 
 signoff: gds extract clock-report
 	$(MAKE) check-clock check-clock-bad check-floorplan-final fill-bad
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(EXTRACT_DIR)/typ.spef && \
-	$(MAKE) bench-checks worst-paths worst-paths-bad fill-coupling fill-coupling-bad && \
+	$(MAKE) bench-checks worst-paths worst-paths-bad fill-coupling fill-coupling-bad || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 clean: clean-backend

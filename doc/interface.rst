@@ -307,7 +307,9 @@ State changes at a wrap:
    * - ``EMPTY``
      - ``IDLE``
      - ``IDLE``
-     - ``IDLE``
+     - ``IDLE`` at the realigning marker
+
+While the chip is not aligned, ``STATUS.STATE`` keeps the state in which alignment was lost, and the realigning marker changes it as a wrap does.
 
 A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at the wrap that starts the period (values above 12 count as 12). Its first turn writes each bucket's value in place of adding to it. At the wrap that ends a period, the bucket at the wrap already belongs to the new period: it takes the new bank, the first-turn tag and the new state. In the following core cycle, ownership of the two banks flips at all four accumulator memories. A run that is stopped always ends at a period end, so the last period is complete.
 

@@ -155,3 +155,125 @@ eco1-paths-bad: eco1-paths
 	elif ! grep -q "eco paths: FAIL .* of the 28" $(ECO1_PATHS_DIR)/bad/short.log; then \
 	  echo "eco1-paths-bad: the short report failed elsewhere, see $(ECO1_PATHS_DIR)/bad/short.log"; exit 1; \
 	else echo "eco1-paths-bad: the short report fails as it must: $$(grep -m 1 'eco paths: FAIL' $(ECO1_PATHS_DIR)/bad/short.log)"; fi
+
+# Own checks of the chip with ECO 1, as for the release
+# The checks that read a built file take its path from the command line of a second make; the
+# stages that they would rebuild have rules of their own above.
+ECO1_SIGNOFF_REPORT := $(BUILD)/signoff/bbm_chip_eco1/report.json
+ECO1_LAYERS_BAD_DIR := $(ECO1_DIR)/check/bad_layers
+
+.PHONY: eco1-checks eco1-check-clock eco1-check-floorplan eco1-netlist-checks eco1-bench-checks eco1-paths-checks
+
+eco1-check-clock: $(ECO1_FINAL_DB)
+	$(MAKE) check-clock check-clock-bad CLOCK_DB=$(ECO1_FINAL_DB) CLOCK_DIR=$(ECO1_DIR)/clock
+
+eco1-check-floorplan: $(ECO1_FINAL_DB)
+	python3 flow/check_floorplan.py $(ECO1_FINAL_DEF)
+	python3 tests/cases/floorplan/bad_layers.py $(ECO1_FINAL_DEF) $(ECO1_LAYERS_BAD_DIR)
+	@if python3 flow/check_floorplan.py $(ECO1_LAYERS_BAD_DIR)/bad_layers.def > $(ECO1_LAYERS_BAD_DIR)/check.log; then \
+	  echo "eco1-check-floorplan: $(ECO1_LAYERS_BAD_DIR)/bad_layers.def passed, see $(ECO1_LAYERS_BAD_DIR)/check.log"; exit 1; \
+	elif ! diff <(sort $(ECO1_LAYERS_BAD_DIR)/expected.txt) \
+	    <(grep ': FAIL' $(ECO1_LAYERS_BAD_DIR)/check.log | grep -v ' problems in ' | sort) > $(ECO1_LAYERS_BAD_DIR)/diff.txt; then \
+	  echo "eco1-check-floorplan: the bad layers did not fail as expected, see $(ECO1_LAYERS_BAD_DIR)/diff.txt"; exit 1; \
+	else \
+	  echo "eco1-check-floorplan: bad_layers.def fails as it must:"; grep ': FAIL' $(ECO1_LAYERS_BAD_DIR)/check.log; \
+	fi
+
+eco1-netlist-checks: $(ECO1_FINAL_DB) eco1-extract
+	$(MAKE) netlist-checks CHECK_STAGE=eco1_final CHECK_DB=$(ECO1_FINAL_DB) CHECK_SPEF=$(ECO1_EXTRACT_DIR)/typ.spef \
+	  XCHECK_RTL="--rtl-list $(ECO1_DIR)/rtl.f"
+
+eco1-bench-checks: $(ECO1_DESIGN)
+	$(CHECK_TOOLS) python3 tb/run_gate_probes.py --build $(ECO1_DIR)/gate_probes --rtl $(ECO1_SRC)/rtl
+
+eco1-paths-checks: $(ECO1_GDS) eco1-extract
+	$(MAKE) worst-paths worst-paths-bad fill-coupling fill-coupling-bad FINAL_DB=$(ECO1_FINAL_DB) FINAL_DEF=$(ECO1_FINAL_DEF) \
+	  FINAL_DIR=$(ECO1_FINAL_DIR) GDS=$(ECO1_GDS) MERGED_GDS=$(ECO1_MERGED_GDS) EXTRACT_DIR=$(ECO1_EXTRACT_DIR) \
+	  PATHS_DIR=$(ECO1_DIR)/worst_paths FILL_DIR=$(ECO1_DIR)/fill_coupling PATHS_REFERENCE=$(ECO1_SIGNOFF_REPORT)
+
+# Hand-off views of release 1.1, beside those of the release
+ECO1_HANDOFF_DIR := $(BUILD)/handoff_1.1
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_LAYOUT_VIEWS := $(addprefix $(ECO1_HANDOFF_DIR)/$(TOP),.v _power.v _func.sdc _shift.sdc _bondpads.csv .lef)
+ECO1_VIEW_INPUTS := $(ECO1_FINAL_DB) $(FUNC_SDC) flow/views.tcl $(BACKEND_SHARED)
+ECO1_LAYOUT_VIEWS_RUN := env BBM_VIEW=layout BBM_IN=$(ECO1_FINAL_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) \
+  BBM_HANDOFF=$(ECO1_HANDOFF_DIR) BBM_OUT=$(ECO1_VIEWS_DIR)/layout BBM_TOP=$(TOP) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/views.tcl
+eco1_liberty = $(ECO1_HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).lib
+eco1_spef = $(ECO1_HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).spef
+eco1_corner_run = env BBM_VIEW=$(1) BBM_IN=$(ECO1_FINAL_DB) BBM_SDC=$(FUNC_SDC) BBM_SPEF=$(ECO1_EXTRACT_DIR)/$(1).spef \
+  BBM_LIBERTY=$(call eco1_liberty,$(1)) BBM_SPEF_OUT=$(call eco1_spef,$(1)) \
+  BBM_HANDOFF=$(ECO1_HANDOFF_DIR) BBM_OUT=$(ECO1_VIEWS_DIR)/$(1) BBM_TOP=$(TOP) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/views.tcl
+ECO1_HANDOFF_GDS := $(ECO1_HANDOFF_DIR)/$(TOP).gds
+ECO1_HANDOFF_VIEWS := $(ECO1_HANDOFF_GDS) $(ECO1_LAYOUT_VIEWS) \
+  $(foreach corner,$(VIEW_CORNERS),$(call eco1_liberty,$(corner)) $(call eco1_spef,$(corner)))
+ECO1_HANDOFF_RUN := cp $(ECO1_GDS) $(ECO1_HANDOFF_GDS) && \
+  for view in $(ECO1_HANDOFF_VIEWS); do \
+    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+  done && \
+  ( cd $(ECO1_HANDOFF_DIR) && for view in $(notdir $(ECO1_HANDOFF_VIEWS)); do \
+    printf "%12d  %s  %s\n" $$(stat -c %s $$view) $$(sha256sum $$view | cut -d" " -f1) $$view; \
+  done ) > $(ECO1_HANDOFF_DIR)/manifest.txt && \
+  cat $(ECO1_HANDOFF_DIR)/manifest.txt
+
+.PHONY: eco1-views eco1-handoff eco1-handoff-check eco1-handoff-check-bad eco1-changes
+
+eco1-views: $(ECO1_FINAL_DB) eco1-extract
+	$(call stage,$(ECO1_VIEWS_DIR)/layout,$(ECO1_VIEW_INPUTS) $(SHIFT_SDC),$(ECO1_LAYOUT_VIEWS),$(ECO1_LAYOUT_VIEWS_RUN))
+	$(foreach corner,$(VIEW_CORNERS),$(call stage,$(ECO1_VIEWS_DIR)/$(corner),$(ECO1_VIEW_INPUTS) $(ECO1_EXTRACT_DIR)/$(corner).spef,$(call eco1_liberty,$(corner)) $(call eco1_spef,$(corner)),$(call eco1_corner_run,$(corner)))
+	)
+
+eco1-handoff: eco1-views $(ECO1_GDS)
+	$(call stage,$(ECO1_VIEWS_DIR)/handoff,$(ECO1_GDS) $(filter-out $(ECO1_HANDOFF_GDS),$(ECO1_HANDOFF_VIEWS)),$(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_DIR)/manifest.txt,$(ECO1_HANDOFF_RUN))
+
+eco1-handoff-check:
+	$(MAKE) handoff-check HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
+	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.1
+
+eco1-handoff-check-bad:
+	$(MAKE) handoff-check-bad HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
+	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.1
+
+# Whole sign-off of the chip with ECO 1, then its own checks
+ECO1_CONFIG := signoff/bbm_chip_eco1.toml
+
+.PHONY: signoff-eco1
+
+signoff-eco1: eco1
+	$(MAKE) eco1-model eco1-equiv eco1-equiv-bad eco1-paths eco1-paths-bad eco1-check-clock eco1-check-floorplan
+	status=0; signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco1-netlist-checks eco1-bench-checks eco1-paths-checks && \
+	exit $$status
+
+# The patched netlist against the release RTL must fail, or the proof shows nothing of the patch
+eco1-equiv-bad: eco1-equiv
+	@if env TOP=$(TOP) RTL="$(RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+	    tools/equiv.sh $(ECO1_FINAL_NETLIST) $(ECO1_EQUIV_DIR)/against_release $(SYNTH_DIR)/stages \
+	    > $(ECO1_EQUIV_DIR)/against_release.log 2>&1; then \
+	  echo "eco1-equiv-bad: the patched netlist passed against the release RTL, see $(ECO1_EQUIV_DIR)/against_release.log"; exit 1; \
+	elif ! grep -q "equiv: FAIL" $(ECO1_EQUIV_DIR)/against_release.log; then \
+	  echo "eco1-equiv-bad: the check against the release RTL did not run, see $(ECO1_EQUIV_DIR)/against_release.log"; exit 1; \
+	else \
+	  echo "eco1-equiv-bad: the patched netlist differs from the release RTL as it must:"; \
+	  grep -m 3 "Verdict\|equiv: FAIL" $(ECO1_EQUIV_DIR)/against_release.log; \
+	fi
+
+# Views of both releases
+handoff: eco1-handoff
+handoff-check: eco1-handoff-check
+handoff-check-bad: eco1-handoff-check-bad
+
+# Change list for integration, from the last sign-off runs of both chips
+# make eco1-changes RUN=name names the run that the figures come from.
+RELEASE_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)/report.json
+RUN ?= local
+
+eco1-changes: eco1-paths $(ECO1_GDS)
+	@mkdir -p $(ECO1_HANDOFF_DIR)
+	python3 flow/eco_changes.py --patch $(ECO1_PATCH_DIR)/patch.json --release-def $(FINAL_DEF) --eco-def $(ECO1_FINAL_DEF) \
+	  --release-density $(SEAL_FILL_DIR)/density.txt --eco-density $(ECO1_SEAL_FILL_DIR)/density.txt \
+	  --release-report $(RELEASE_SIGNOFF_REPORT) --eco-report $(ECO1_SIGNOFF_REPORT) \
+	  --paths $(ECO1_PATHS_DIR)/compare.txt --run "$(RUN)" --out $(ECO1_HANDOFF_DIR)/changes.md
+
+eco1-handoff: eco1-changes

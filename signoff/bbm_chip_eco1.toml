@@ -157,8 +157,9 @@ name = ["u_pad_str_clk/pad", "u_pad_str_data_*/pad", "u_pad_str_frame/pad", "u_p
 reason = "The specification's 10 pF board load lies above the output pads' Liberty limits of 2.1 pF and 1.2 ns, while their delay tables reach it; the pins are held to the tables' range."
 
 # Activity for power: the workload run's whole periods
+# The runs of the patched copy read its vectors (+cases), which their names carry.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

@@ -46,8 +46,11 @@ scan-bad: $(CHECK_NETLIST)
 	fi
 
 # Outputs known from the reset release, in the RTL and the netlist, and the RTL from random starts
+# XCHECK_RTL names the RTL: design.json's, or a list of patched files.
+XCHECK_RTL ?= --rtl
+
 xcheck: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 tests/xcheck/run_xcheck.py --build $(CHECK_DIR)/xcheck --rtl --two-state-too \
+	$(CHECK_TOOLS) python3 tests/xcheck/run_xcheck.py --build $(CHECK_DIR)/xcheck $(XCHECK_RTL) --two-state-too \
 	  --netlist $(CHECK_NETLIST)
 
 # Copies whose str_frame register has no reset must fail, and so must a random start of the RTL
