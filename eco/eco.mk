@@ -59,14 +59,15 @@ $(ECO1_EDITS): $(ECO1_NETLIST) $(FINAL_DB) FORCE
 # Patch, placement of the new cells and routing of the touched nets on the released database
 ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
 ECO1_ROUTE_DB := $(ECO1_LAYOUT_DIR)/route.odb
-ECO1_LAYOUT_RUN := env BBM_IN=$(FINAL_DB) BBM_EDITS=$(ECO1_EDITS) BBM_NEW_CELLS=$(ECO1_PATCH_DIR)/new_cells.txt \
+ECO1_LAYOUT_RUN := python3 flow/eco_goals.py signoff/bbm_chip_eco1.toml $(ECO1_PATCH_DIR)/patch.json && \
+  env BBM_IN=$(FINAL_DB) BBM_EDITS=$(ECO1_EDITS) BBM_NEW_CELLS=$(ECO1_PATCH_DIR)/new_cells.txt \
   BBM_TOUCHED=$(ECO1_PATCH_DIR)/touched_nets.txt BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) \
   BBM_OUT=$(ECO1_LAYOUT_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit flow/eco1.tcl
 
 eco1-layout: $(ECO1_ROUTE_DB)
 
 $(ECO1_ROUTE_DB): $(ECO1_EDITS) FORCE
-	$(call stage,$(ECO1_LAYOUT_DIR),$(FINAL_DB) $(ECO1_EDITS) $(ECO1_PATCH_DIR)/new_cells.txt $(ECO1_PATCH_DIR)/touched_nets.txt flow/eco1.tcl $(BACKEND_SHARED),$(ECO1_ROUTE_DB),$(ECO1_LAYOUT_RUN))
+	$(call stage,$(ECO1_LAYOUT_DIR),$(FINAL_DB) $(ECO1_EDITS) $(ECO1_PATCH_DIR)/new_cells.txt $(ECO1_PATCH_DIR)/touched_nets.txt flow/eco1.tcl flow/eco_goals.py signoff/bbm_chip_eco1.toml $(BACKEND_SHARED),$(ECO1_ROUTE_DB),$(ECO1_LAYOUT_RUN))
 
 # Fill cells, checks and the views that sign-off reads, as for the release
 ECO1_FINAL_DIR := $(ECO1_DIR)/final
@@ -241,7 +242,8 @@ ECO1_CONFIG := signoff/bbm_chip_eco1.toml
 .PHONY: signoff-eco1
 
 signoff-eco1: eco1
-	$(MAKE) eco1-model eco1-equiv eco1-equiv-bad eco1-paths eco1-paths-bad eco1-check-clock eco1-check-floorplan
+	$(MAKE) eco1-model eco1-goals-bad eco1-bench-bad eco1-equiv eco1-equiv-bad eco1-paths eco1-paths-bad \
+	  eco1-check-clock eco1-check-floorplan
 	status=0; signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco1-netlist-checks eco1-bench-checks eco1-paths-checks && \
 	exit $$status
@@ -277,3 +279,39 @@ eco1-changes: eco1-paths $(ECO1_GDS)
 	  --paths $(ECO1_PATHS_DIR)/compare.txt --run "$(RUN)" --out $(ECO1_HANDOFF_DIR)/changes.md
 
 eco1-handoff: eco1-changes
+
+# The patched bench on the release RTL must fail in every run that the ECO changes
+ECO1_BENCH_BAD_DIR := $(ECO1_DIR)/bench_bad
+ECO1_CHANGED_RUNS := markers windows windows_edge slips last_turn
+
+.PHONY: eco1-bench-bad
+
+eco1-bench-bad: $(ECO1_DESIGN)
+	rm -rf $(ECO1_BENCH_BAD_DIR) && mkdir -p $(ECO1_BENCH_BAD_DIR)/eco1
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = json.load(open("design.json"))["files"]; \
+	  open(sys.argv[2], "w").write(json.dumps(design, indent=2))' $(ECO1_DESIGN) $(ECO1_BENCH_BAD_DIR)/eco1/design.json
+	@status=0; signoff run $(ECO1_CONFIG) -D build=$(ECO1_BENCH_BAD_DIR) --only bench -j $(THREADS) \
+	    --out $(ECO1_BENCH_BAD_DIR)/signoff > $(ECO1_BENCH_BAD_DIR)/signoff.log 2>&1 || status=$$?; \
+	python3 -c 'import json, sys; \
+	  report = json.load(open(sys.argv[1])); \
+	  items = {item["name"]: item["status"] for item in report["checks"]["bench"]["items"]}; \
+	  changed = sys.argv[2].split(); \
+	  wrong = [run for run, status in items.items() if run.startswith("run/") and \
+	           (status == "pass") == any(run.startswith(f"run/test={name},") for name in changed)]; \
+	  print("eco1-bench-bad: runs on the release RTL: " + ", ".join(f"{run[4:]} {status}" for run, status in items.items() if run.startswith("run/"))); \
+	  sys.exit(f"eco1-bench-bad: FAIL these runs did not fail or pass as expected: {wrong}" if wrong or len(items) < 12 else 0)' \
+	  $(ECO1_BENCH_BAD_DIR)/signoff/report.json "$(ECO1_CHANGED_RUNS)"
+
+# Goals that the patch does not set must fail
+.PHONY: eco1-goals-bad
+
+eco1-goals-bad: $(ECO1_EDITS)
+	@mkdir -p $(ECO1_DIR)/goals_bad
+	@if python3 flow/eco_goals.py tests/cases/eco/wrong_goals.toml $(ECO1_PATCH_DIR)/patch.json > $(ECO1_DIR)/goals_bad/log.txt 2>&1; then \
+	  echo "eco1-goals-bad: tests/cases/eco/wrong_goals.toml passed, see $(ECO1_DIR)/goals_bad/log.txt"; exit 1; \
+	elif ! grep -q "eco goals: FAIL cells_added" $(ECO1_DIR)/goals_bad/log.txt; then \
+	  echo "eco1-goals-bad: the wrong goals failed elsewhere, see $(ECO1_DIR)/goals_bad/log.txt"; exit 1; \
+	else \
+	  echo "eco1-goals-bad: the wrong goals fail as they must:"; grep "FAIL" $(ECO1_DIR)/goals_bad/log.txt; \
+	fi

@@ -27,5 +27,7 @@
         255
       ]
     }
-  ]
+  ],
+  "max_fanout": 8,
+  "buffer": "sg13g2_buf_1"
 }

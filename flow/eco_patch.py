@@ -446,6 +446,7 @@ def main():
         return name
 
     replaced = set(net for net, _ in old_cut) | set(old.instances[register][1]["D"] for register in registers)
+    replaced_drivers = set(old.driver[net][0] for net in replaced)
     cut_drivers = {}
     for old_net, partner in old_cut:
         net_map[partner] = old_net
@@ -456,6 +457,43 @@ def main():
         copies.append((f"{args.prefix}cell_{len(copies)}", cell, connections, instance))
         cut_drivers[old_net] = copies[-1][0]
     d_nets = {register: provide(net) for register, net in targets}
+
+    # Keep the released nets within the fanout limit
+    # A released net that the new cells push over the limit gets a buffer, which takes the new
+    # readers and as many released scan or data inputs of registers as the limit needs. Those
+    # inputs have the slack of a whole register-to-register path, so the buffer costs nothing there.
+    max_fanout = cut.get("max_fanout", 8)
+    new_readers = defaultdict(list)
+    for position, (copy_name, cell, connections, _) in enumerate(copies):
+        for pin, net in connections.items():
+            if net and cells[cell]["pins"][pin][0] == "input":
+                new_readers[net].append((position, pin))
+    buffers = []
+    moved_inputs = []
+    for net in sorted(new_readers):
+        if net.startswith(args.prefix):
+            continue
+        released = [entry for entry in old.sinks.get(net, []) if entry[0] not in replaced_drivers]
+        if len(released) + len(new_readers[net]) <= max_fanout:
+            continue
+        register_inputs = sorted((entry for entry in released
+                                  if not combinational(cells, old.instances[entry[0]][0]) and entry[1] in ("SCD", "D")),
+                                 key=lambda entry: (entry[1] != "SCD", entry[0]))
+        excess = len(released) + 1 - max_fanout
+        if excess > len(register_inputs):
+            raise PatchError(f"{net} would drive {len(released) + len(new_readers[net])} inputs and has "
+                             f"too few register inputs to move behind a buffer")
+        buffered = f"{args.prefix}net_{len(new_nets)}"
+        new_nets.append(buffered)
+        buffer_name = f"{args.prefix}cell_{len(copies)}"
+        copies.append((buffer_name, cut.get("buffer", "sg13g2_buf_1"), {"A": net, "X": buffered}, None))
+        buffers.append(buffer_name)
+        for position, pin in new_readers[net]:
+            copies[position][2][pin] = buffered
+        for instance, pin in register_inputs[:excess]:
+            moved_inputs.append((instance, pin, net, buffered))
+        print(f"eco_patch: {net} would drive {len(released) + len(new_readers[net])} inputs, so {buffer_name} takes "
+              f"the new readers and {', '.join(f'{i}/{p}' for i, p, source, _ in moved_inputs if source == net)}")
 
     # Cells of the release that nothing reads any more
     sinks = {net: list(entries) for net, entries in old.sinks.items()}
@@ -468,6 +506,9 @@ def main():
         sinks[old_d] = [entry for entry in sinks[old_d] if entry != (register, "D")]
     for register in registers:
         sinks.setdefault(d_nets[register], []).append((register, "D"))
+    for instance, pin, net, buffered in moved_inputs:
+        sinks[net] = [entry for entry in sinks[net] if entry != (instance, pin)]
+        sinks.setdefault(buffered, []).append((instance, pin))
     for copy_name, cell, connections, _ in copies:
         for pin, net in connections.items():
             if net and cells[cell]["pins"][pin][0] == "input":
@@ -538,6 +579,10 @@ def main():
         lines.append(f"set iterm [[eco_inst {{{register}}}] findITerm D]")
         lines.append("$iterm disconnect")
         lines.append(f"$iterm connect [eco_net {{{d_nets[register]}}}]")
+    for instance, pin, net, buffered in moved_inputs:
+        lines.append(f"set iterm [[eco_inst {{{instance}}}] findITerm {pin}]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect [eco_net {{{buffered}}}]")
     for net in dangling:
         lines.append(f"odb::dbNet_destroy [eco_net {{{net}}}]")
     (out / "edits.tcl").write_text("\n".join(lines) + "\n")
@@ -556,6 +601,9 @@ def main():
                       for register in registers},
         "cells_added": [{"name": name, "cell": cell, "from": source} for name, cell, _, source in copies],
         "cells_removed": [{"name": instance, "cell": old.instances[instance][0]} for instance in removed],
+        "buffers": buffers,
+        "inputs_moved": [{"instance": instance, "pin": pin, "from": net, "to": buffered}
+                         for instance, pin, net, buffered in moved_inputs],
         "nets_created": new_nets,
         "nets_destroyed": dangling,
         "nets_reused": sorted(set(net for source, net in net_map.items() if net != source and not net.startswith(args.prefix))),

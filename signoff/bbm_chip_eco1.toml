@@ -24,11 +24,13 @@ except = ["_30024_", "_56818_", "_56819_", "_56820_", "_56821_", "_56822_", "_56
 reason = "The ECO removes the twelve replaced logic cells that flow/eco_patch.py lists in its patch record; every other cell keeps its place."
 
 # Goals of the ECO, from the synthesized patch (build/eco1/patch/patch.json)
-# The patch adds 16 cells and removes 12, and touches 37 nets and removes 11. The detailed router
-# may move a few neighbours to clear a short, so five nets more are allowed.
+# The patch adds 16 cells and a buffer that keeps a counter bit within the fanout limit, removes
+# 12 cells, and touches 38 nets and removes 11. The detailed router may move a few neighbours to
+# clear a short, so five nets more are allowed. flow/eco_goals.py holds these bounds to the patch
+# before the layout stage runs.
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 17
 
 [[goal]]
 figure = "cells_removed"
@@ -44,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 54
 
 # Pad views for every corner
 [[corner]]
