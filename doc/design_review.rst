@@ -206,7 +206,7 @@ The plan was reviewed against the requirements before the RTL was written, by re
 ECO 1
 -----
 
-The change of release 1.1, which judges markers in windows centred on bucket 0, was reviewed against the requirements, the interface as built and the run-control RTL before the patch was written. Its rows keep the numbers of that review. Rows 16 to 21 were found when the interface's table of marker windows and the RTL patch were read against the specification again, before the ECO stage was written. The patched model has a test for each case of the interface's table of marker windows, and the patched bench a run for each.
+The change of release 1.1, which judges markers in windows centred on bucket 0, was reviewed against the requirements, the interface as built and the run-control RTL before the patch was written. Its rows keep the numbers of that review. Rows 16 to 21 were found when the interface's table of marker windows and the RTL patch were read against the specification again, before the ECO stage was written, and rows 22 and 23 while the cases of rows 16 to 19 were added to the bench. The patched model has a test for each case of the interface's table of marker windows, and the patched bench a run for each.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,14 @@ The change of release 1.1, which judges markers in windows centred on bucket 0, 
      - medium
      - The model, vector and bench patches carry a case for every row of the interface's table, and the ECO's sign-off configuration has its ``[frozen]`` table and goals.
      - ``make eco1-model``; sign-off of ``bbm_chip_eco1`` (``bench``, ``frozen``, goals)
+   * - 22
+     - After a loss of alignment in ``ACCUMULATE`` with ``RUN`` cleared at the realignment and set again later, the model kept the restart flag into the new run's first period, while the RTL clears it at the run start, in both releases.
+     - low
+     - The interface states that a run start clears header bit 6, as the RTL does, and the patched model follows it.
+     - Model tests of the sequence; ``last_turn``
+   * - 23
+     - The interface said that ``FILL`` and ``EMPTY`` last one turn and listed no entry to ``IDLE`` at a realignment, which a loss of alignment in ``EMPTY`` or with ``RUN`` cleared contradicts.
+     - low
+     - The run-state table gives every entry, and the one-turn rule holds while the chip stays aligned.
+     - Interface, run states
+

@@ -253,7 +253,7 @@ Each single case in the table keeps the chip aligned in release 1.1 when the win
 
 Header bit 5 does not cover every slipped word. A word lost in the last turn of a period shows on bucket 255, which belongs to that period, so its header has bit 5 set. An extra word there shows only on bucket 0 of the next turn, which belongs to the next period, so the header of the period that holds the shifted buckets has bit 5 clear in both releases. If bit 5 is set in a period and ``BROKEN`` sets during its first turn, treat the period before it as suspect too.
 
-Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn.
+Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn while the chip stays aligned.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +264,11 @@ Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL``
      - Buckets
    * - ``IDLE``
      - 0
-     - after reset, and at the wrap that ends ``EMPTY``
+     - after reset, at the wrap that ends ``EMPTY``, and at a realignment with ``RUN`` cleared or out of ``EMPTY``
      - not accumulated; front end, correlator and accumulators gated
    * - ``FILL``
      - 1
-     - at a wrap with ``RUN`` set while ``IDLE``, and after a realignment while running
+     - at a wrap with ``RUN`` set while ``IDLE``, and at a realignment out of ``FILL`` or ``ACCUMULATE`` with ``RUN`` set
      - processed, not accumulated (fills the deconvolution and correlation windows)
    * - ``ACCUMULATE``
      - 2
@@ -520,7 +520,7 @@ The stream sends each bank that is due while ``STREAM_EN`` is set, as one frame 
    * - 0
      - 0xB5
    * - 1
-     - bit 7 bank, bit 6 the period was restarted after a loss of alignment, bit 5 a marker error from the period's first wrap to its last turn, bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
+     - bit 7 bank, bit 6 the period was restarted after a loss of alignment in the same run (a run start clears it), bit 5 a marker error seen on a bucket of the period (release 1.0: from the period's first wrap to its last turn), bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
    * - 2, 3
      - ``TURNS`` at the period's first turn, high byte first
    * - 4 + 8b to 11 + 8b
