@@ -315,7 +315,7 @@ A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at th
 
 Each bucket carries its bank and tags through the pipeline. A bucket of the old bank that is still in the pipeline at the swap is written into the old bank. Reads of the idle bank, by the stream or by SPI, wait until the last bucket of the old bank has been written, which takes about 45 core cycles after the swap.
 
-If the chip loses alignment during ``ACCUMULATE``, the period in progress is broken: the sticky ``BROKEN`` flag sets, the run goes to ``FILL`` at the realigning marker, and the period then starts again in the same bank from its first turn.
+If the chip loses alignment during ``ACCUMULATE``, the period in progress is broken: the sticky ``BROKEN`` flag sets, the run goes to ``FILL`` at the realigning marker if ``RUN`` is set there (else to ``IDLE``), and the period then starts again in the same bank from its first turn, with header bit 6 set.
 
 Drain and overrun. At each swap the idle bank is due for draining. With ``CONTROL.STREAM_EN`` set, the chip sends it on the stream. Otherwise you read it over SPI and then write ``COMMAND.DRAIN_ACK`` with bit 2 set to ``STATUS.IDLE_BANK``. An acknowledge for the other bank is ignored, so a late acknowledge cannot clear a bank that has not been read. If a bank is still due at the next swap, the sticky ``OVERRUN`` flag sets and a stream frame in progress ends at once (``str_frame`` falls after the current byte). The stream needs N of 4 or more, and SPI alone needs N of 9 or more.
 
