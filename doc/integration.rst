@@ -3,9 +3,20 @@ Kloof-BBM integration
 
 Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
-The views are those of release 1.0, whose run gave SIGNOFF PASS (README.rst and doc/release.rst).
+Two releases stand (README.rst and doc/release.rst). The views of release 1.0 land in ``build/handoff/`` and those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``. Everything on this page holds for both, except where the section on release 1.1 says otherwise.
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
+
+Release 1.1
+-----------
+
+ECO 1 changes the marker check inside run control and nothing that you connect. Ports, bond pads and their order, the die and core outlines, the clock tree, the supplies and every macro are those of release 1.0, as sign-off's ``frozen`` check shows against the 1.0 database. What differs:
+
+- 17 cells added and 12 removed inside run control, near x 1,120 to 1,176 um, y 941 to 976 um, far from the keep-out and the pad ring. The fill around them was placed again, and the density of every layer after fill is that of 1.0 to 0.01 point.
+- 51 nets rerouted, on Metal1 to Metal5 only.
+- The netlists, parasitics and Liberty models of the three corners are written from the patched chip. The models' arcs at the ports are those of 1.0, since no port path passes the changed cells, and the worst setup and hold slacks of sign-off are unchanged.
+
+``make handoff`` writes the views of both releases, and ``make handoff-check`` reads both back against their own sign-off reports. ``build/handoff_1.1/changes.md`` (doc/changes_1.1.md) lists every cell, net and wiring layer that differs from 1.0, the density of each layer after fill in both, the slack of each mode and corner in both, and the enable and swap paths before and after.
 
 Views
 -----

@@ -315,3 +315,9 @@ eco1-goals-bad: $(ECO1_EDITS)
 	else \
 	  echo "eco1-goals-bad: the wrong goals fail as they must:"; grep "FAIL" $(ECO1_DIR)/goals_bad/log.txt; \
 	fi
+
+# Trunk plan as built for release 1.1, from the clock report of a named run
+# make eco1-trunk-doc RUN=name COMMIT=hash
+eco1-trunk-doc: eco1-check-clock
+	@if [ -z "$(RUN)" ] || [ "$(RUN)" = local ] || [ -z "$(COMMIT)" ]; then echo "eco1-trunk-doc: give RUN=run name and COMMIT=commit"; exit 1; fi
+	python3 flow/trunk_doc.py $(ECO1_DIR)/clock/final --run "$(RUN)" --commit "$(COMMIT)" --out doc/trunk_1.1.rst --target eco1-trunk-doc

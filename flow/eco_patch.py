@@ -606,7 +606,8 @@ def main():
                          for instance, pin, net, buffered in moved_inputs],
         "nets_created": new_nets,
         "nets_destroyed": dangling,
-        "nets_reused": sorted(set(net for source, net in net_map.items() if net != source and not net.startswith(args.prefix))),
+        "nets_reused": sorted(set(net for source, net in net_map.items() if net != source and not net.startswith(args.prefix)
+                                  and net not in cut_drivers)),
         "nets_touched": sorted(touched - set(dangling)),
     }
     (out / "patch.json").write_text(json.dumps(report, indent=1) + "\n")

@@ -96,3 +96,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 619,355
+   * - ECO 1 sign-off, recorded, SIGNOFF PASS (runs/eco1.rst)
+     - 180ab83
+     - patched, filled GDS, sign-off
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 619,393

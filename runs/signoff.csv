@@ -18,3 +18,22 @@ bbm_chip,setup_slack_ns,0.433304
 bbm_chip,synth_cells,32887
 bbm_chip,timed_endpoints,19049
 bbm_chip,wire_length_um,1.82987e+06
+bbm_chip_eco1,bench_bucket_rate_mhz,99.939
+bbm_chip_eco1,bench_idle_from_ns,1.30652e+06
+bbm_chip_eco1,bench_idle_to_ns,1.32445e+06
+bbm_chip_eco1,bench_power_from_ns,1.35263e+06
+bbm_chip_eco1,bench_power_to_ns,1.43461e+06
+bbm_chip_eco1,cell_area_um2,619393
+bbm_chip_eco1,core_area_um2,2.28397e+06
+bbm_chip_eco1,die_area_um2,5.1076e+06
+bbm_chip_eco1,excepted_endpoints,813
+bbm_chip_eco1,exceptions,23
+bbm_chip_eco1,hold_slack_ns,0.127782
+bbm_chip_eco1,max_delays_ns,7.5
+bbm_chip_eco1,multicycles,3
+bbm_chip_eco1,period_ns,7.505
+bbm_chip_eco1,power_mw,83.9406
+bbm_chip_eco1,setup_slack_ns,0.433303
+bbm_chip_eco1,synth_cells,32527
+bbm_chip_eco1,timed_endpoints,19049
+bbm_chip_eco1,wire_length_um,1.83011e+06
