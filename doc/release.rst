@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Kloof-BBM is release 1.0 with ECO 1, made on the routed and filled database of 1.0. The release commit is RELEASE_1_1. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.0 from the RTL, applies the ECO to its database and runs both sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of both. The release run is recorded in RELEASE_RUN_1_1.
+Release 1.1 of Kloof-BBM is release 1.0 with ECO 1, made on the routed and filled database of 1.0. The release commit is the commit that first holds this note, and runs/release_1.1.rst names it. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.0 from the RTL, applies the ECO to its database and runs both sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of both. The release run is recorded in runs/release_1.1.rst.
 
 What changes
 ~~~~~~~~~~~~

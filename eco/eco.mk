@@ -220,20 +220,27 @@ ECO1_HANDOFF_RUN := cp $(ECO1_GDS) $(ECO1_HANDOFF_GDS) && \
 
 .PHONY: eco1-views eco1-handoff eco1-handoff-check eco1-handoff-check-bad eco1-changes
 
-eco1-views: $(ECO1_FINAL_DB) eco1-extract
+ECO1_VIEW_CORNER_TARGETS := $(VIEW_CORNERS:%=eco1-views-%)
+
+.PHONY: eco1-views-layout $(ECO1_VIEW_CORNER_TARGETS)
+
+eco1-views: eco1-views-layout $(ECO1_VIEW_CORNER_TARGETS)
+
+eco1-views-layout: $(ECO1_FINAL_DB)
 	$(call stage,$(ECO1_VIEWS_DIR)/layout,$(ECO1_VIEW_INPUTS) $(SHIFT_SDC),$(ECO1_LAYOUT_VIEWS),$(ECO1_LAYOUT_VIEWS_RUN))
-	$(foreach corner,$(VIEW_CORNERS),$(call stage,$(ECO1_VIEWS_DIR)/$(corner),$(ECO1_VIEW_INPUTS) $(ECO1_EXTRACT_DIR)/$(corner).spef,$(call eco1_liberty,$(corner)) $(call eco1_spef,$(corner)),$(call eco1_corner_run,$(corner)))
-	)
+
+$(ECO1_VIEW_CORNER_TARGETS): eco1-views-%: $(ECO1_FINAL_DB) eco1-extract
+	$(call stage,$(ECO1_VIEWS_DIR)/$*,$(ECO1_VIEW_INPUTS) $(ECO1_EXTRACT_DIR)/$*.spef,$(call eco1_liberty,$*) $(call eco1_spef,$*),$(call eco1_corner_run,$*))
 
 eco1-handoff: eco1-views $(ECO1_GDS)
 	$(call stage,$(ECO1_VIEWS_DIR)/handoff,$(ECO1_GDS) $(filter-out $(ECO1_HANDOFF_GDS),$(ECO1_HANDOFF_VIEWS)),$(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_DIR)/manifest.txt,$(ECO1_HANDOFF_RUN))
 
 eco1-handoff-check:
-	$(MAKE) handoff-check HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
+	$(MAKE) handoff-check ECO1_SUBMAKE=1 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
 	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.1
 
 eco1-handoff-check-bad:
-	$(MAKE) handoff-check-bad HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
+	$(MAKE) handoff-check-bad ECO1_SUBMAKE=1 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_REFERENCE=$(ECO1_SIGNOFF_REPORT) \
 	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.1
 
 # Whole sign-off of the chip with ECO 1, then its own checks
@@ -262,9 +269,13 @@ eco1-equiv-bad: eco1-equiv
 	fi
 
 # Views of both releases
+# The read-back of release 1.1 calls the release's targets in a second make, which must not come
+# back here.
 handoff: eco1-handoff
+ifndef ECO1_SUBMAKE
 handoff-check: eco1-handoff-check
 handoff-check-bad: eco1-handoff-check-bad
+endif
 
 # Change list for integration, from the last sign-off runs of both chips
 # make eco1-changes RUN=name names the run that the figures come from.

@@ -49,6 +49,17 @@ The clock tree, the placement of every other cell, the pins and the outline are 
 
 The picture shows the run-control area around the new cells (x 1112 to 1184 um, y 932 to 982 um).
 
+Model and bench
+---------------
+
+The patched model (eco/model.patch) moves the window turnover to bucket 128, keeps ``STATE`` at the state in which alignment was lost until the realigning marker (review row 18) and clears the restart flag at a run start (row 22). Its tests cover every row of the interface's table of marker windows, each single case also across a period end, the turnover at buckets 127 and 128, and the sequences of review rows 16 to 19 and 22: 179 tests pass on the patched copy (``make eco1-model``). The vectors of the five marker cases come from the patched model (eco/vectors.patch, written by eco/vectors_patch.sh), and a stale vector file fails the model tests.
+
+The patched bench has 12 runs. ``markers`` now expects the early marker to keep its period, and four runs are new: ``windows`` (71 turns), ``windows_edge`` (260), ``slips`` (128) and ``last_turn`` (97), together about 6 s of the bench's 24 s. Each compares ``STATUS`` turn by turn, every frame header and every period's sums with the model's files. ``make eco1-bench-bad`` runs the patched bench on the release RTL: ``markers`` and the four new runs fail there and the other seven pass.
+
+One release run needed a change. The receiver-reset trial of ``resets`` forces markers on 49 words around bucket 100 while the chip realigns, so under the windows of release 1.1 the next turn's marker is a second window's error and the chip loses alignment before the snapshot is complete, as the specification requires. The patch drops that one marker in the trial. On the release RTL the run passes either way.
+
+Coverage on the patched RTL is 99.5% of lines and 99.0% of branches, and 28 of 30 mutants (20 of 20 in control logic) are caught. The survivors are mutants 20 and 21 of the release, which the ECO does not touch.
+
 Equivalence
 -----------
 
