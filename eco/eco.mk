@@ -332,3 +332,23 @@ eco1-goals-bad: $(ECO1_EDITS)
 eco1-trunk-doc: eco1-check-clock
 	@if [ -z "$(RUN)" ] || [ "$(RUN)" = local ] || [ -z "$(COMMIT)" ]; then echo "eco1-trunk-doc: give RUN=run name and COMMIT=commit"; exit 1; fi
 	python3 flow/trunk_doc.py $(ECO1_DIR)/clock/final --run "$(RUN)" --commit "$(COMMIT)" --out doc/trunk_1.1.rst --target eco1-trunk-doc
+
+# A patch record that leaves out one added cell must fail the change list
+.PHONY: eco1-changes-bad
+
+eco1-changes-bad: eco1-changes
+	@mkdir -p $(ECO1_DIR)/changes_bad
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); patch["cells_added"] = patch["cells_added"][1:]; \
+	  open(sys.argv[2], "w").write(json.dumps(patch))' $(ECO1_PATCH_DIR)/patch.json $(ECO1_DIR)/changes_bad/patch.json
+	@if python3 flow/eco_changes.py --patch $(ECO1_DIR)/changes_bad/patch.json --release-def $(FINAL_DEF) --eco-def $(ECO1_FINAL_DEF) \
+	    --release-density $(SEAL_FILL_DIR)/density.txt --eco-density $(ECO1_SEAL_FILL_DIR)/density.txt \
+	    --release-report $(RELEASE_SIGNOFF_REPORT) --eco-report $(ECO1_SIGNOFF_REPORT) --paths $(ECO1_PATHS_DIR)/compare.txt \
+	    --run bad --out $(ECO1_DIR)/changes_bad/changes.md > $(ECO1_DIR)/changes_bad/log.txt 2>&1; then \
+	  echo "eco1-changes-bad: the short patch record passed, see $(ECO1_DIR)/changes_bad/log.txt"; exit 1; \
+	elif ! grep -q "eco changes: FAIL the cells added" $(ECO1_DIR)/changes_bad/log.txt; then \
+	  echo "eco1-changes-bad: the short patch record failed elsewhere, see $(ECO1_DIR)/changes_bad/log.txt"; exit 1; \
+	else \
+	  echo "eco1-changes-bad: the short patch record fails as it must: $$(grep 'eco changes: FAIL' $(ECO1_DIR)/changes_bad/log.txt)"; \
+	fi
+
+eco1-handoff: eco1-changes-bad

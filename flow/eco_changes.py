@@ -112,7 +112,9 @@ def main():
     if not paths or not paths[0].startswith("path group"):
         fail(f"{args.paths} is not a path comparison")
 
-    lines = []
+    lines = ["# Changes of the ECO against the release", "",
+             "Written by flow/eco_changes.py (make eco1-changes) from the patch record, both final DEF files, "
+             "both density reports, both sign-off reports and the path comparison; do not edit it by hand.", ""]
     lines.append(f"Figures from the run {args.run}. Sign-off verdicts: release {release_verdict}, ECO {eco_verdict}.")
     lines.append("")
     lines.append(f"Cells: {len(added)} added, {len(removed)} removed, {len(moved)} moved or resized; "
