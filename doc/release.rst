@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Kloof-BBM is release 1.0 with ECO 1, made on the routed and filled database of 1.0. The release commit is the commit that first holds this note, and runs/release_1.1.rst names it. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.0 from the RTL, applies the ECO to its database and runs both sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of both. The release run is recorded in runs/release_1.1.rst.
+Release 1.1 of Kloof-BBM is release 1.0 with ECO 1, made on the routed and filled database of 1.0. The release commit is a7611fe. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.0 from the RTL, applies the ECO to its database and runs both sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of both. The release run gave ``SIGNOFF PASS bbm_chip: 29 passed`` and ``SIGNOFF PASS bbm_chip_eco1: 30 passed`` with the recorded figures compared and every own check passing, and is recorded in runs/release_1.1.rst.
 
 What changes
 ~~~~~~~~~~~~

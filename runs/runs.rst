@@ -105,3 +105,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 619,393
+   * - Release run 1.1, clean checkout, --release, SIGNOFF PASS for both configurations (runs/release_1.1.rst)
+     - a7611fe
+     - 1.0 and ECO 1 filled GDS, sign-offs, hand-off views of both
+     - +0.433
+     - 0.000
+     - +0.128 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 619,393
