@@ -25,7 +25,7 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 
 .PHONY: all synth floorplan place picture equiv equiv-synth equiv-place early early-synth \
-        check-floorplan check-floorplan-final bench model signoff clean FORCE
+        check-floorplan check-floorplan-final bench model python-packages signoff clean FORCE
 
 all: place
 
@@ -141,8 +141,13 @@ check-floorplan-final: final
 bench:
 	signoff run $(CONFIG) --only design,bench
 
-model:
+model: python-packages
 	python3 -m pytest -q tests/test_model.py
+
+# Install the Python packages that the model tests import, where they are missing
+python-packages:
+	@python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
+	@python3 -c 'import pytest; print("python-packages: pytest", pytest.__version__)'
 
 # Whole sign-off of the release and of ECO 1 from the routed chip, then the project's own checks
 # The own clock and layout checks come first, since they take seconds. The checks of the netlist
@@ -151,7 +156,7 @@ model:
 # sign-off command.
 SIGNOFF_FLAGS ?=
 
-signoff: gds extract clock-report
+signoff: python-packages gds extract clock-report
 	$(MAKE) check-clock check-clock-bad check-floorplan-final fill-bad
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(EXTRACT_DIR)/typ.spef && \
@@ -171,3 +176,4 @@ include flow/paths.mk
 include tests/handoff/handoff.mk
 include tb/bench.mk
 include eco/eco.mk
+include lp/lp.mk
