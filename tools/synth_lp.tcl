@@ -47,6 +47,12 @@ link_design $top
 # Read the constraints
 read_sdc $::env(BBM_SDC)
 
+# Time the chip reset and the test straps
+# Untimed, they make the reset synchronizers' outputs unknown clears, and no register behind them
+# gets a gate. rst_n is released through the synchronizers and the straps are static, so a delay at
+# the clock edge stands for them in synthesis alone.
+set_input_delay 0 -clock core [get_ports {rst_n test_mode scan_en}]
+
 # Leave the stream outputs to layout
 # Synthesis takes the forwarded clock as ideal and so leaves out its register and pad delay, which
 # the stream data share. Sign-off times these outputs with the clock propagated to str_clk.
