@@ -31,18 +31,153 @@ lp-model: lp-src python-packages
 	python3 -m pytest -q $(LP_SRC)/tests/test_model.py
 
 # Synthesis with clock gates on the core clock
-# Synthesis reads the test clock select as a buffer, since it infers no gate behind a multiplexer of
-# clocks, and the multiplexers go back into the netlist after it (tools/restore_clock_mux.py).
+# Synthesis reads the test clock selects as buffers and the constraints without the chip reset's
+# exceptions (tools/synthesis_view.py), since it infers no gate behind a clock multiplexer or on a
+# path under an exception. The multiplexers go back into the netlist after it.
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RAW_DIR := $(LP_SYNTH_DIR)/raw
 LP_NETLIST := $(LP_SYNTH_DIR)/$(TOP).v
 LP_SYNTH_RUN := mkdir -p $(LP_RAW_DIR) && \
-  sed 's|.*/rtl/clock_mux.sv$$|tools/clock_mux_synthesis.sv|' $(LP_DIR)/rtl.f > $(LP_RAW_DIR)/rtl.f && \
-  env BBM_TOP=$(TOP) BBM_OUT=$(LP_RAW_DIR) BBM_FILES=$(LP_RAW_DIR)/rtl.f BBM_SDC=$(FUNC_SDC) \
+  python3 tools/synthesis_view.py prepare $(LP_DIR)/rtl.f $(FUNC_SDC) $(LP_RAW_DIR) && \
+  env BBM_TOP=$(TOP) BBM_OUT=$(LP_RAW_DIR) BBM_FILES=$(LP_RAW_DIR)/rtl.f BBM_SDC=$(LP_RAW_DIR)/func.sdc \
   BBM_THREADS=$(THREADS) BBM_LIBS="$(SLOW_LIBS)" BBM_LEFS="$(KIT_LEFS)" $(SYNTH) tools/synth_lp.tcl && \
-  python3 tools/restore_clock_mux.py $(LP_RAW_DIR)/$(TOP).v $(LP_NETLIST)
+  python3 tools/synthesis_view.py restore $(LP_RAW_DIR)/$(TOP).v $(LP_NETLIST)
 
 lp-synth: $(LP_NETLIST)
 
 $(LP_NETLIST): $(LP_DESIGN) FORCE
-	$(call stage,$(LP_SYNTH_DIR),$(LP_DESIGN) $(LP_RTL) $(FUNC_SDC) tools/synth_lp.tcl tools/clock_mux_synthesis.sv tools/restore_clock_mux.py tools/tools.mk,$(LP_NETLIST),$(LP_SYNTH_RUN))
+	$(call stage,$(LP_SYNTH_DIR),$(LP_DESIGN) $(LP_RTL) $(FUNC_SDC) tools/synth_lp.tcl tools/clock_mux_synthesis.sv tools/synthesis_view.py tools/tools.mk,$(LP_NETLIST),$(LP_SYNTH_RUN))
+
+# Floorplan with the outline, pad ring, macro places and grid of 1.1
+LP_FLOORPLAN_DIR := $(LP_DIR)/floorplan
+LP_FLOORPLAN_DB := $(LP_FLOORPLAN_DIR)/floorplan.odb
+LP_FLOW_SHARED := $(FLOW_SHARED) lp/settings.tcl
+LP_FLOORPLAN_RUN := env BBM_NETLIST=$(LP_NETLIST) BBM_SDC=$(FUNC_SDC) BBM_IN= BBM_OUT=$(LP_FLOORPLAN_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit lp/floorplan.tcl
+
+.PHONY: lp-floorplan lp-place lp-cts lp-route lp-final lp-extract lp-gds lp
+
+lp-floorplan: $(LP_FLOORPLAN_DB)
+
+$(LP_FLOORPLAN_DB): $(LP_NETLIST) FORCE
+	$(call stage,$(LP_FLOORPLAN_DIR),$(LP_NETLIST) $(FUNC_SDC) lp/floorplan.tcl $(LP_FLOW_SHARED) tools/tools.mk,$(LP_FLOORPLAN_DB) $(LP_FLOORPLAN_DIR)/floorplan.def,$(LP_FLOORPLAN_RUN))
+
+# Placement, as for 1.0
+LP_PLACE_DIR := $(LP_DIR)/place
+LP_PLACE_DB := $(LP_PLACE_DIR)/place.odb
+LP_PLACE_RUN := env BBM_NETLIST=$(LP_NETLIST) BBM_SDC=$(FUNC_SDC) BBM_IN=$(LP_FLOORPLAN_DB) BBM_OUT=$(LP_PLACE_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/place.tcl
+
+lp-place: $(LP_PLACE_DB)
+
+$(LP_PLACE_DB): $(LP_FLOORPLAN_DB) FORCE
+	$(call stage,$(LP_PLACE_DIR),$(LP_FLOORPLAN_DB) $(LP_NETLIST) $(FUNC_SDC) flow/place.tcl $(FLOW_SHARED) tools/tools.mk,$(LP_PLACE_DB) $(LP_PLACE_DIR)/place.def,$(LP_PLACE_RUN))
+
+# Leaf gates regrouped by place, clock trees and timing repair
+LP_CTS_DIR := $(LP_DIR)/cts
+LP_CTS_DB := $(LP_CTS_DIR)/cts.odb
+LP_BACKEND_SHARED := $(BACKEND_SHARED) lp/settings.tcl lp/clock_walk.tcl lp/leaf_gates.tcl
+LP_CTS_RUN := env BBM_IN=$(LP_PLACE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_CTS_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit lp/cts.tcl
+
+lp-cts: $(LP_CTS_DB)
+
+$(LP_CTS_DB): $(LP_PLACE_DB) FORCE
+	$(call stage,$(LP_CTS_DIR),$(LP_PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) lp/cts.tcl $(LP_BACKEND_SHARED),$(LP_CTS_DB) $(LP_CTS_DIR)/cts.def,$(LP_CTS_RUN))
+
+# Routing, as for 1.0
+LP_ROUTE_DIR := $(LP_DIR)/route
+LP_ROUTE_DB := $(LP_ROUTE_DIR)/route.odb
+LP_ROUTE_RUN := env BBM_IN=$(LP_CTS_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_ROUTE_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/route.tcl
+
+lp-route: $(LP_ROUTE_DB)
+
+$(LP_ROUTE_DB): $(LP_CTS_DB) FORCE
+	$(call stage,$(LP_ROUTE_DIR),$(LP_CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(BACKEND_SHARED),$(LP_ROUTE_DB) $(LP_ROUTE_DIR)/route.def,$(LP_ROUTE_RUN))
+
+# Fill cells, checks and the views that sign-off reads, as for 1.0
+LP_FINAL_DIR := $(LP_DIR)/final
+LP_FINAL_DB := $(LP_FINAL_DIR)/final.odb
+LP_FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
+LP_FINAL_NETLIST := $(LP_FINAL_DIR)/$(TOP).v
+LP_FINAL_RUN := env BBM_IN=$(LP_ROUTE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_FINAL_DIR) \
+  BBM_TOP=$(TOP) BBM_THREADS=$(THREADS) $(PNR) -exit flow/final.tcl
+
+lp-final: $(LP_FINAL_DB)
+
+$(LP_FINAL_DB): $(LP_ROUTE_DB) FORCE
+	$(call stage,$(LP_FINAL_DIR),$(LP_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(BACKEND_SHARED),$(LP_FINAL_DB) $(LP_FINAL_DEF) $(LP_FINAL_NETLIST),$(LP_FINAL_RUN))
+
+# Parasitics of every corner
+LP_EXTRACT_DIR := $(LP_DIR)/extract
+LP_EXTRACT_RUN := env BBM_DEF=$(LP_FINAL_DEF) BBM_VIEWS=$(LP_FINAL_DIR)/views.txt BBM_OUT=$(LP_EXTRACT_DIR) $(EXTRACT) flow/extract.tcl
+
+lp-extract: $(LP_EXTRACT_DIR)/typ.spef
+
+$(LP_EXTRACT_DIR)/typ.spef: $(LP_FINAL_DB) FORCE
+	$(call stage,$(LP_EXTRACT_DIR),$(LP_FINAL_DEF) $(LP_FINAL_DIR)/views.txt flow/extract.tcl tools/tools.mk,$(addprefix $(LP_EXTRACT_DIR)/,slow.spef typ.spef fast.spef),$(LP_EXTRACT_RUN))
+
+# Stream, seal ring and fill, as for 1.0
+LP_GDS_DIR := $(LP_DIR)/gds
+LP_MERGED_GDS := $(LP_GDS_DIR)/$(TOP).gds
+LP_GDS := $(LP_FINAL_DIR)/$(TOP).gds
+LP_SEAL_FILL_DIR := $(LP_DIR)/fill
+LP_GDS_RUN := env BBM_DEF=$(LP_FINAL_DEF) BBM_GDS=$(LP_MERGED_GDS) $(GDS_PYTHON) flow/gds.py
+LP_FILL_RUN := env BBM_IN=$(LP_MERGED_GDS) BBM_DEF=$(LP_FINAL_DEF) BBM_GDS=$(LP_GDS) BBM_OUT=$(LP_SEAL_FILL_DIR) \
+  BBM_THREADS=$(THREADS) $(GDS_PYTHON) flow/fill.py
+
+$(LP_MERGED_GDS): $(LP_FINAL_DB) FORCE
+	$(call stage,$(LP_GDS_DIR),$(LP_FINAL_DEF) $(LP_FINAL_DIR)/views.txt flow/gds.py,$(LP_MERGED_GDS),$(LP_GDS_RUN))
+
+lp-gds: $(LP_GDS)
+
+$(LP_GDS): $(LP_MERGED_GDS) FORCE
+	$(call stage,$(LP_SEAL_FILL_DIR),$(LP_MERGED_GDS) $(LP_FINAL_DEF) flow/fill.py flow/density.py $(SEAL_FILL_KIT),$(LP_GDS) $(LP_SEAL_FILL_DIR)/density.txt,$(LP_FILL_RUN))
+
+lp: $(LP_GDS) $(LP_EXTRACT_DIR)/typ.spef
+
+# Clock report of release 1.2, walked through the leaf gates to the registers
+# It reads the routed design with extracted wires, or with LP_CLOCK_STAGE=cts the tree on estimates.
+LP_CLOCK_DIR := $(LP_DIR)/clock
+LP_CLOCK_STAGE ?= final
+LP_CLOCK_DB := $(LP_DIR)/$(LP_CLOCK_STAGE)/$(LP_CLOCK_STAGE).odb
+LP_CLOCK_REPORT_DIR := $(LP_CLOCK_DIR)/$(LP_CLOCK_STAGE)
+LP_CLOCK_INPUTS := $(LP_CLOCK_DB) $(FUNC_SDC) $(SHIFT_SDC) lp/clock_report.tcl lp/clock_walk.tcl \
+  flow/clock_report.tcl $(BACKEND_SHARED)
+LP_CLOCK_RUN := for corner in $(CLOCK_CORNERS); do \
+  env BBM_IN=$(LP_CLOCK_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_CLOCK_REPORT_DIR) BBM_CORNER=$$corner \
+  BBM_THREADS=$(THREADS) $(PNR) -exit lp/clock_report.tcl || exit 1; done
+LP_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(addprefix $(LP_CLOCK_REPORT_DIR)/clock_$(corner),.txt .json))
+
+.PHONY: lp-clock-report lp-check-clock lp-check-clock-bad lp-trunk-doc
+
+lp-clock-report: $(LP_CLOCK_DB)
+	$(call stage,$(LP_CLOCK_REPORT_DIR),$(LP_CLOCK_INPUTS),$(LP_CLOCK_REPORTS),$(LP_CLOCK_RUN))
+
+# Clock targets of the specification with the registers counted behind the leaf gates
+lp-check-clock: lp-clock-report
+	python3 lp/check_clock.py $(LP_CLOCK_REPORT_DIR)
+
+# Copies of the reports that the clock check must refuse, each for its own reason
+LP_CLOCK_BAD_DIR := $(LP_CLOCK_DIR)/bad
+
+lp-check-clock-bad: lp-clock-report
+	python3 tests/cases/clock_lp/make_bad.py $(LP_CLOCK_REPORT_DIR) $(LP_CLOCK_BAD_DIR)
+	@cases=$$(cat $(LP_CLOCK_BAD_DIR)/cases.txt); [ -n "$$cases" ] || { echo "lp-check-clock-bad: no cases"; exit 1; }; \
+	for case in $$cases; do \
+	  reason=$$(cat $(LP_CLOCK_BAD_DIR)/$$case/reason.txt); \
+	  if python3 lp/check_clock.py $(LP_CLOCK_BAD_DIR)/$$case > $(LP_CLOCK_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "lp-check-clock-bad: $$case passed, see $(LP_CLOCK_BAD_DIR)/$$case.log"; exit 1; \
+	  elif ! grep -qF -- "FAIL $$reason" $(LP_CLOCK_BAD_DIR)/$$case.log || ! grep -q "FAIL 1 problems" $(LP_CLOCK_BAD_DIR)/$$case.log; then \
+	    echo "lp-check-clock-bad: $$case did not fail on '$$reason' alone, see $(LP_CLOCK_BAD_DIR)/$$case.log"; exit 1; \
+	  else \
+	    echo "lp-check-clock-bad: $$case fails as it must: $$(grep -m 1 -F -- "FAIL $$reason" $(LP_CLOCK_BAD_DIR)/$$case.log)"; \
+	  fi; \
+	done
+
+# Trunk plan as built for release 1.2, from the clock report of a named run
+# make lp-trunk-doc RUN=name COMMIT=hash
+lp-trunk-doc: lp-check-clock
+	@if [ -z "$(RUN)" ] || [ "$(RUN)" = local ] || [ -z "$(COMMIT)" ]; then echo "lp-trunk-doc: give RUN=run name and COMMIT=commit"; exit 1; fi
+	python3 lp/trunk_doc.py $(LP_CLOCK_REPORT_DIR) --run "$(RUN)" --commit "$(COMMIT)" --out doc/trunk_1.2.rst --target lp-trunk-doc
