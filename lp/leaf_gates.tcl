@@ -10,10 +10,11 @@ proc leaf_load_ff {points} {
   return [expr {[llength $points] * $::leaf_register_pin_ff + $span * $::leaf_wire_factor * $::leaf_wire_ff_per_um}]
 }
 
-# Split registers into groups that one gate can drive, halving along the longer side
+# Split registers into groups of at most a gate's count and a buffer's load, halving along the
+# longer side
 # Each point is {iterm x y} in microns.
 proc leaf_split {points} {
-  if {[llength $points] <= $::leaf_gate_max_registers && [leaf_load_ff $points] <= $::leaf_gate_max_load_ff} {
+  if {[llength $points] <= $::leaf_gate_max_registers && [leaf_load_ff $points] <= $::leaf_buffer_max_load_ff} {
     return [list $points]
   }
   set xs [lmap point $points { lindex $point 1 }]
@@ -28,11 +29,14 @@ proc leaf_split {points} {
 
 # Regroup the registers of each enable into gates at the centre of their registers
 # Gates that share a clock, an enable and a test enable are one set. Their registers are split by
-# place into groups of at most eight and of a load within the clock-pin slew limit, gates are
-# added or removed to match, and each gate goes to the centre of its group.
+# place into groups of at most eight, gates are added or removed to match, and each gate goes to the
+# centre of its group. A gate whose group would load it beyond the clock-pin slew limit drives one
+# buffer at the centre instead, since a second gate costs more clock power than a small buffer.
 proc regroup_leaf_gates {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::leaf_gate_master]
+  set buffer_master [[ord::get_db] findMaster $::leaf_buffer_master]
+  set buffered 0
   set sets {}
   foreach gate [instances_of $::leaf_gate_master] {
     if {[string match $::leaf_gate_pattern [$gate getName]]} {
@@ -92,26 +96,42 @@ proc regroup_leaf_gates {} {
     }
     set gates [lrange $gates 0 [expr {[llength $groups] - 1}]]
 
-    # Hang each group on its gate and put the gate at the group's centre
+    # Hang each group on its gate, or on a buffer behind it, at the group's centre
     foreach gate $gates group $groups {
       set net [[$gate findITerm GCLK] getNet]
       set sum_x 0.0
       set sum_y 0.0
       foreach point $group {
         lassign $point iterm x y
-        if {[$iterm getNet] ne $net} {
-          $iterm disconnect
-          $iterm connect $net
-        }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
       set count [llength $group]
-      $gate setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
+      set x [dbu [expr {$sum_x / $count}]]
+      set y [dbu [expr {$sum_y / $count}]]
+      set load $net
+      if {[leaf_load_ff $group] > $::leaf_gate_max_load_ff} {
+        set name "leaf_buffer_[incr ::leaf_buffer_count]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        [$buffer findITerm A] connect $net
+        set load [odb::dbNet_create $block "leaf_buffered_$::leaf_buffer_count"]
+        [$buffer findITerm X] connect $load
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffered
+      }
+      foreach point $group {
+        set iterm [lindex $point 0]
+        if {[$iterm getNet] ne $load} {
+          $iterm disconnect
+          $iterm connect $load
+        }
+      }
+      $gate setLocation $x $y
       $gate setPlacementStatus PLACED
     }
     incr after [llength $gates]
   }
-  puts "leaf_gates: [dict size $sets] enables, $before gates from synthesis, $after after regrouping ($added added)"
+  puts "leaf_gates: [dict size $sets] enables, $before gates from synthesis, $after after regrouping ($added added), $buffered of them behind a buffer"
   return $after
 }

@@ -96,18 +96,31 @@ lp-route: $(LP_ROUTE_DB)
 $(LP_ROUTE_DB): $(LP_CTS_DB) FORCE
 	$(call stage,$(LP_ROUTE_DIR),$(LP_CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(BACKEND_SHARED),$(LP_ROUTE_DB) $(LP_ROUTE_DIR)/route.def,$(LP_ROUTE_RUN))
 
+# Power recovery on the routed chip
+LP_RECOVER_DIR := $(LP_DIR)/recover
+LP_RECOVER_DB := $(LP_RECOVER_DIR)/recover.odb
+LP_RECOVER_RUN := env BBM_IN=$(LP_ROUTE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_RECOVER_DIR) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit lp/recover.tcl
+
+.PHONY: lp-recover
+
+lp-recover: $(LP_RECOVER_DB)
+
+$(LP_RECOVER_DB): $(LP_ROUTE_DB) FORCE
+	$(call stage,$(LP_RECOVER_DIR),$(LP_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) lp/recover.tcl $(BACKEND_SHARED),$(LP_RECOVER_DB) $(LP_RECOVER_DIR)/recover.def,$(LP_RECOVER_RUN))
+
 # Fill cells, checks and the views that sign-off reads, as for 1.0
 LP_FINAL_DIR := $(LP_DIR)/final
 LP_FINAL_DB := $(LP_FINAL_DIR)/final.odb
 LP_FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
 LP_FINAL_NETLIST := $(LP_FINAL_DIR)/$(TOP).v
-LP_FINAL_RUN := env BBM_IN=$(LP_ROUTE_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_FINAL_DIR) \
+LP_FINAL_RUN := env BBM_IN=$(LP_RECOVER_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(LP_FINAL_DIR) \
   BBM_TOP=$(TOP) BBM_THREADS=$(THREADS) $(PNR) -exit flow/final.tcl
 
 lp-final: $(LP_FINAL_DB)
 
-$(LP_FINAL_DB): $(LP_ROUTE_DB) FORCE
-	$(call stage,$(LP_FINAL_DIR),$(LP_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(BACKEND_SHARED),$(LP_FINAL_DB) $(LP_FINAL_DEF) $(LP_FINAL_NETLIST),$(LP_FINAL_RUN))
+$(LP_FINAL_DB): $(LP_RECOVER_DB) FORCE
+	$(call stage,$(LP_FINAL_DIR),$(LP_RECOVER_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(BACKEND_SHARED),$(LP_FINAL_DB) $(LP_FINAL_DEF) $(LP_FINAL_NETLIST),$(LP_FINAL_RUN))
 
 # Parasitics of every corner
 LP_EXTRACT_DIR := $(LP_DIR)/extract
@@ -181,3 +194,64 @@ lp-check-clock-bad: lp-clock-report
 lp-trunk-doc: lp-check-clock
 	@if [ -z "$(RUN)" ] || [ "$(RUN)" = local ] || [ -z "$(COMMIT)" ]; then echo "lp-trunk-doc: give RUN=run name and COMMIT=commit"; exit 1; fi
 	python3 lp/trunk_doc.py $(LP_CLOCK_REPORT_DIR) --run "$(RUN)" --commit "$(COMMIT)" --out doc/trunk_1.2.rst --target lp-trunk-doc
+
+# Clock enables of the leaf gates against the workload's buckets
+ENABLES_DIR := $(LP_DIR)/enables
+ENABLES_TOOLS := env THREADS=$(THREADS) VERILATE="$(VERILATE)" CELL_MODELS="$(CELL_MODELS)"
+ENABLES_ACTIVITY := $(ENABLES_TOOLS) python3 lp/enable_activity.py
+ENABLES_CHECK := python3 lp/check_enables.py
+
+# Release 1.1 netlist and bench for the cases with one synthetic leaf gate
+ENABLES_BASE ?= $(ECO1_FINAL_NETLIST)
+ENABLES_BASE_DESIGN ?= $(ECO1_DESIGN)
+ENABLES_CASES := $(ENABLES_DIR)/cases
+
+.PHONY: lp-enables lp-enables-bad lp-enables-cases
+
+# Run a check that must fail with the given message, keeping its log
+define enables_fail
+	@if $(2) > $(3) 2>&1; then \
+	  echo "$(1): passed, see $(3)"; exit 1; \
+	elif ! grep -q "check_enables: FAIL.*$(4)" $(3); then \
+	  echo "$(1): did not fail on its enables, see $(3)"; exit 1; \
+	else \
+	  echo "$(1): fails as it must:"; grep "check_enables: FAIL" $(3); \
+	fi
+endef
+
+lp-enables: $(LP_FINAL_NETLIST)
+	$(ENABLES_ACTIVITY) $(LP_FINAL_NETLIST) --design $(LP_DESIGN) --build $(ENABLES_DIR)/activity
+	$(ENABLES_CHECK) $(LP_FINAL_NETLIST) --activity $(ENABLES_DIR)/activity --require-gates \
+	  --report $(ENABLES_DIR)/gates.tsv
+
+# A copy with one datapath enable tied high, and a dump in which one datapath gate never opens
+lp-enables-bad: lp-enables
+	python3 tests/cases/lp/open_enable.py $(LP_FINAL_NETLIST) $(ENABLES_DIR)/bad/open.v
+	$(ENABLES_ACTIVITY) $(ENABLES_DIR)/bad/open.v --design $(LP_DESIGN) --build $(ENABLES_DIR)/bad/open
+	$(call enables_fail,lp-enables-bad open,$(ENABLES_CHECK) $(ENABLES_DIR)/bad/open.v \
+	  --activity $(ENABLES_DIR)/bad/open,$(ENABLES_DIR)/bad/open.log,edges over the bound)
+	python3 tests/cases/lp/stuck_gate.py $(LP_FINAL_NETLIST) $(ENABLES_DIR)/activity $(ENABLES_DIR)/bad/stuck
+	$(call enables_fail,lp-enables-bad stuck,$(ENABLES_CHECK) $(LP_FINAL_NETLIST) \
+	  --activity $(ENABLES_DIR)/bad/stuck,$(ENABLES_DIR)/bad/stuck.log,never opens)
+
+# One leaf gate put into the 1.1 netlist in the deconvolution and at the accumulator read registers
+lp-enables-cases: $(ENABLES_BASE)
+	@for unit in deconv accumulator; do \
+	  python3 tests/cases/lp/leaf_gate.py $(ENABLES_BASE) $(ENABLES_CASES)/$$unit/leaf.v --unit $$unit && \
+	  $(ENABLES_ACTIVITY) $(ENABLES_CASES)/$$unit/leaf.v --design $(ENABLES_BASE_DESIGN) \
+	    --build $(ENABLES_CASES)/$$unit/leaf && \
+	  $(ENABLES_CHECK) $(ENABLES_CASES)/$$unit/leaf.v --activity $(ENABLES_CASES)/$$unit/leaf --require-gates && \
+	  python3 tests/cases/lp/open_enable.py $(ENABLES_CASES)/$$unit/leaf.v $(ENABLES_CASES)/$$unit/open.v && \
+	  $(ENABLES_ACTIVITY) $(ENABLES_CASES)/$$unit/open.v --design $(ENABLES_BASE_DESIGN) \
+	    --build $(ENABLES_CASES)/$$unit/open || exit 1; \
+	done
+	$(call enables_fail,lp-enables-cases deconv open,$(ENABLES_CHECK) $(ENABLES_CASES)/deconv/open.v \
+	  --activity $(ENABLES_CASES)/deconv/open,$(ENABLES_CASES)/deconv/open.log,edges over the bound)
+	$(call enables_fail,lp-enables-cases accumulator open,$(ENABLES_CHECK) $(ENABLES_CASES)/accumulator/open.v \
+	  --activity $(ENABLES_CASES)/accumulator/open,$(ENABLES_CASES)/accumulator/open.log,edges over the bound)
+	python3 tests/cases/lp/stuck_gate.py $(ENABLES_CASES)/deconv/leaf.v $(ENABLES_CASES)/deconv/leaf \
+	  $(ENABLES_CASES)/deconv/stuck
+	$(call enables_fail,lp-enables-cases deconv stuck,$(ENABLES_CHECK) $(ENABLES_CASES)/deconv/leaf.v \
+	  --activity $(ENABLES_CASES)/deconv/stuck,$(ENABLES_CASES)/deconv/stuck.log,never opens)
+	$(call enables_fail,lp-enables-cases no gate,$(ENABLES_CHECK) $(ENABLES_BASE) --require-gates \
+	  --activity $(ENABLES_CASES)/deconv/leaf,$(ENABLES_CASES)/no_gate.log,has no leaf gate)
