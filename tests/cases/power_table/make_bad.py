@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+# Power reports that the power table must refuse
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow", "power_table.py")
+
+
+def first_register(lines):
+    return next(number for number, line in enumerate(lines) if "\tsg13g2_sdfrbpq_1\t" in line)
+
+
+# Each case changes a copy of the good inputs in one respect and names the failure it must give
+def truncated(lines, figures):
+    middle = len(lines) // 2
+    text = "\n".join(lines[:middle] + [lines[middle][:len(lines[middle]) // 3]])
+    return text, figures, f"line {middle + 1}: 1 fields, not 6"
+
+
+def cut_at_line(lines, figures):
+    return "\n".join(lines[:3 * len(lines) // 4]) + "\n", figures, "instances of the netlist are not in the report"
+
+
+def foreign_instance(lines, figures):
+    lines = lines + ["u_core.u_spare.extra$_DFF_P_\tsg13g2_sdfrbpq_1\t0.0\t0.0\t0.0\t0.0"]
+    return "\n".join(lines) + "\n", figures, "instances of the report are not in the netlist"
+
+
+def bad_number(lines, figures):
+    lines = list(lines)
+    number = first_register(lines)
+    words = lines[number].split("\t")
+    lines[number] = "\t".join(words[:5] + ["n/a"])
+    return "\n".join(lines) + "\n", figures, "could not convert"
+
+
+def row_total(lines, figures):
+    lines = list(lines)
+    number = first_register(lines)
+    words = lines[number].split("\t")
+    lines[number] = "\t".join(words[:5] + [repr(2 * float(words[5]))])
+    return "\n".join(lines) + "\n", figures, "total_w is not the sum"
+
+
+def wrong_cell(lines, figures):
+    lines = list(lines)
+    number = first_register(lines)
+    lines[number] = lines[number].replace("\tsg13g2_sdfrbpq_1\t", "\tsg13g2_sdfrbpq_2\t")
+    return "\n".join(lines) + "\n", figures, "in the report and sg13g2_sdfrbpq_1 in the netlist"
+
+
+def off_total(lines, figures):
+    figures = json.loads(json.dumps(figures))
+    figures["figures"]["power_mw"] *= 1.01
+    return "\n".join(lines) + "\n", figures, "sign-off gives power_mw"
+
+
+def empty(lines, figures):
+    return "", figures, "is empty"
+
+
+CASES = (truncated, cut_at_line, foreign_instance, bad_number, row_total, wrong_cell, off_total, empty)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes bad copies of a sign-off power report and requires "
+                                                 "flow/power_table.py to fail on each.")
+    parser.add_argument("run", help="sign-off run folder with power/instances.tsv and report.json")
+    parser.add_argument("netlist", help="final netlist of the same chip")
+    parser.add_argument("output", help="folder for the bad cases")
+    args = parser.parse_args()
+    try:
+        with open(os.path.join(args.run, "power", "instances.tsv"), encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+        with open(os.path.join(args.run, "report.json"), encoding="utf-8") as handle:
+            figures = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        print(f"power_table bad cases: cannot read the good inputs: {error}")
+        return 2
+
+    failures = 0
+    for case in CASES:
+        folder = os.path.join(args.output, case.__name__)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(os.path.join(folder, "power"))
+        report, case_figures, reason = case(lines, figures)
+        with open(os.path.join(folder, "power", "instances.tsv"), "w", encoding="utf-8") as handle:
+            handle.write(report)
+        with open(os.path.join(folder, "report.json"), "w", encoding="utf-8") as handle:
+            json.dump(case_figures, handle)
+
+        # Run the table on the case and keep its log
+        run = subprocess.run([sys.executable, SCRIPT, os.path.join(folder, "power", "instances.tsv"), args.netlist],
+                             capture_output=True, text=True)
+        with open(os.path.join(folder, "log.txt"), "w", encoding="utf-8") as handle:
+            handle.write(run.stdout + run.stderr)
+        verdict = [line for line in run.stdout.splitlines() if line.startswith("power_table: FAIL")]
+        if run.returncode == 0:
+            print(f"power_table bad cases: {case.__name__} passed, see {folder}/log.txt")
+            failures += 1
+        elif not verdict or reason not in verdict[0]:
+            print(f"power_table bad cases: {case.__name__} did not fail on '{reason}', see {folder}/log.txt")
+            failures += 1
+        else:
+            print(f"power_table bad cases: {case.__name__} fails as it must: {verdict[0]}")
+
+    # Check netlists that are cut short or not there
+    try:
+        with open(args.netlist, encoding="utf-8") as handle:
+            text = handle.read()
+        short = os.path.join(args.output, "truncated_netlist.v")
+        with open(short, "w", encoding="utf-8") as handle:
+            handle.write(text[:len(text) // 2])
+    except OSError as error:
+        print(f"power_table bad cases: cannot write a short netlist: {error}")
+        return 2
+    for case, netlist, reason in (("truncated_netlist", short, "ends before endmodule"),
+                                  ("missing_netlist", os.path.join(args.output, "no_such_netlist.v"), "no netlist")):
+        run = subprocess.run([sys.executable, SCRIPT, os.path.join(args.run, "power", "instances.tsv"), netlist],
+                             capture_output=True, text=True)
+        verdict = [line for line in run.stdout.splitlines() if line.startswith("power_table: FAIL")]
+        if run.returncode == 0 or not verdict or reason not in verdict[0]:
+            print(f"power_table bad cases: {case} did not fail on '{reason}'")
+            failures += 1
+        else:
+            print(f"power_table bad cases: {case} fails as it must: {verdict[0]}")
+
+    total = len(CASES) + 2
+    if failures:
+        print(f"power_table bad cases: FAIL {failures} of {total} cases")
+        return 1
+    print(f"power_table bad cases: all {total} cases fail as they must")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
