@@ -149,11 +149,12 @@ python-packages:
 	@python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
 	@python3 -c 'import pytest; print("python-packages: pytest", pytest.__version__)'
 
-# Whole sign-off of the release and of ECO 1 from the routed chip, then the project's own checks
+# Whole sign-off of the release, of ECO 1 and of release 1.2 from the routed chips, then the
+# project's own checks
 # The own clock and layout checks come first, since they take seconds. The checks of the netlist
-# run after a failed sign-off as well, and make then stops with its code. The ECO's sign-off runs
-# after the release's, whatever that gave. SIGNOFF_FLAGS passes --record or --release to the
-# sign-off command.
+# run after a failed sign-off as well, and make then stops with its code. The sign-offs of ECO 1 and
+# 1.2 run after the release's, whatever that gave. SIGNOFF_FLAGS passes --record or --release to
+# the sign-off command.
 SIGNOFF_FLAGS ?=
 
 signoff: python-packages gds extract clock-report
@@ -162,6 +163,7 @@ signoff: python-packages gds extract clock-report
 	$(MAKE) netlist-checks CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(EXTRACT_DIR)/typ.spef && \
 	$(MAKE) bench-checks worst-paths worst-paths-bad fill-coupling fill-coupling-bad || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
 clean: clean-backend

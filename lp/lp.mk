@@ -37,11 +37,16 @@ lp-model: lp-src python-packages
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_RAW_DIR := $(LP_SYNTH_DIR)/raw
 LP_NETLIST := $(LP_SYNTH_DIR)/$(TOP).v
+LP_HINTS_DIR := $(LP_SYNTH_DIR)/hints
 LP_SYNTH_RUN := mkdir -p $(LP_RAW_DIR) && \
   python3 tools/synthesis_view.py prepare $(LP_DIR)/rtl.f $(FUNC_SDC) $(LP_RAW_DIR) && \
   env BBM_TOP=$(TOP) BBM_OUT=$(LP_RAW_DIR) BBM_FILES=$(LP_RAW_DIR)/rtl.f BBM_SDC=$(LP_RAW_DIR)/func.sdc \
   BBM_THREADS=$(THREADS) BBM_LIBS="$(SLOW_LIBS)" BBM_LEFS="$(KIT_LEFS)" $(SYNTH) tools/synth_lp.tcl && \
-  python3 tools/synthesis_view.py restore $(LP_RAW_DIR)/$(TOP).v $(LP_NETLIST)
+  python3 tools/synthesis_view.py restore $(LP_RAW_DIR)/$(TOP).v $(LP_NETLIST) && \
+  rm -rf $(LP_HINTS_DIR) && mkdir -p $(LP_HINTS_DIR) && cp $(LP_RAW_DIR)/hints/hints.lec $(LP_HINTS_DIR)/ && \
+  for hint in $$(awk '$$1 == "middle" {print $$3}' $(LP_RAW_DIR)/hints/hints.lec); do \
+    python3 tools/synthesis_view.py restore $(LP_RAW_DIR)/hints/$$hint $(LP_HINTS_DIR)/$$hint || exit 1; \
+  done
 
 lp-synth: $(LP_NETLIST)
 
@@ -255,3 +260,142 @@ lp-enables-cases: $(ENABLES_BASE)
 	  --activity $(ENABLES_CASES)/deconv/stuck,$(ENABLES_CASES)/deconv/stuck.log,never opens)
 	$(call enables_fail,lp-enables-cases no gate,$(ENABLES_CHECK) $(ENABLES_BASE) --require-gates \
 	  --activity $(ENABLES_CASES)/deconv/leaf,$(ENABLES_CASES)/no_gate.log,has no leaf gate)
+
+# Equivalence of the synthesized, placed and final netlists with the RTL of 1.2
+# The gates are read as enables from the chip reset, with the functional clock selected.
+LP_EQUIV_DIR := $(LP_DIR)/equiv
+LP_EQUIV_ENV = env TOP=$(TOP) RTL="$(LP_RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(CURDIR)/tools/equiv_gated.sh
+LP_EQUIV_INPUTS = $(LP_DESIGN) $(LP_RTL) tools/equiv.sh tools/equiv_gated.sh $(wildcard tools/pads/*.v) tools/tools.mk
+LP_PLACED_NETLIST := $(LP_EQUIV_DIR)/place/placed.v
+LP_WRITE_PLACED := mkdir -p $(LP_EQUIV_DIR)/place && echo "read_db $(LP_PLACE_DB)" > $(LP_EQUIV_DIR)/place/write.tcl && \
+  echo "write_verilog $(LP_PLACED_NETLIST)" >> $(LP_EQUIV_DIR)/place/write.tcl && \
+  $(PNR) -exit $(LP_EQUIV_DIR)/place/write.tcl
+
+.PHONY: lp-equiv lp-equiv-synth lp-equiv-place lp-equiv-final lp-equiv-bad
+
+lp-equiv: lp-equiv-synth lp-equiv-place lp-equiv-final
+
+lp-equiv-synth: $(LP_NETLIST)
+	$(call stage,$(LP_EQUIV_DIR)/synth,$(LP_EQUIV_INPUTS) $(LP_NETLIST),$(LP_EQUIV_DIR)/synth/result.txt,$(LP_EQUIV_ENV) tools/equiv.sh $(LP_NETLIST) $(LP_EQUIV_DIR)/synth $(LP_HINTS_DIR))
+
+lp-equiv-place: $(LP_PLACE_DB)
+	$(call stage,$(LP_EQUIV_DIR)/place,$(LP_EQUIV_INPUTS) $(LP_PLACE_DB),$(LP_EQUIV_DIR)/place/result.txt,$(LP_WRITE_PLACED) && $(LP_EQUIV_ENV) tools/equiv.sh $(LP_PLACED_NETLIST) $(LP_EQUIV_DIR)/place $(LP_HINTS_DIR))
+
+lp-equiv-final: $(LP_FINAL_DB)
+	$(call stage,$(LP_EQUIV_DIR)/final,$(LP_EQUIV_INPUTS) $(LP_FINAL_NETLIST),$(LP_EQUIV_DIR)/final/result.txt,$(LP_EQUIV_ENV) tools/equiv.sh $(LP_FINAL_NETLIST) $(LP_EQUIV_DIR)/final $(LP_HINTS_DIR))
+
+# The final netlist against the 1.1 RTL must not pass, since its gated registers hold in cycles
+# without a bucket where those of 1.1 load
+lp-equiv-bad: lp-equiv-final
+	@if env TOP=$(TOP) RTL="$(ECO1_RTL)" LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(CURDIR)/tools/equiv_gated.sh \
+	    tools/equiv.sh $(LP_FINAL_NETLIST) $(LP_EQUIV_DIR)/against_1.1 $(LP_HINTS_DIR) > $(LP_EQUIV_DIR)/against_1.1.log 2>&1; then \
+	  echo "lp-equiv-bad: the 1.2 netlist passed against the 1.1 RTL, see $(LP_EQUIV_DIR)/against_1.1.log"; exit 1; \
+	elif ! grep -q "equiv: FAIL" $(LP_EQUIV_DIR)/against_1.1.log; then \
+	  echo "lp-equiv-bad: the check against the 1.1 RTL did not run, see $(LP_EQUIV_DIR)/against_1.1.log"; exit 1; \
+	else \
+	  echo "lp-equiv-bad: the 1.2 netlist does not pass against the 1.1 RTL:"; \
+	  grep -m 2 "Verdict\|equiv: FAIL" $(LP_EQUIV_DIR)/against_1.1.log; \
+	fi
+
+# Own checks of the 1.2 chip, as for 1.0
+LP_SIGNOFF_REPORT := $(BUILD)/signoff/bbm_chip_lp/report.json
+LP_LAYERS_BAD_DIR := $(LP_DIR)/check/bad_layers
+
+.PHONY: lp-check-floorplan lp-netlist-checks lp-bench-checks lp-paths-checks lp-power-table lp-power-table-bad signoff-lp
+
+lp-check-floorplan: $(LP_FINAL_DB)
+	python3 flow/check_floorplan.py $(LP_FINAL_DEF)
+	python3 tests/cases/floorplan/bad_layers.py $(LP_FINAL_DEF) $(LP_LAYERS_BAD_DIR)
+	@if python3 flow/check_floorplan.py $(LP_LAYERS_BAD_DIR)/bad_layers.def > $(LP_LAYERS_BAD_DIR)/check.log; then \
+	  echo "lp-check-floorplan: $(LP_LAYERS_BAD_DIR)/bad_layers.def passed, see $(LP_LAYERS_BAD_DIR)/check.log"; exit 1; \
+	elif ! diff <(sort $(LP_LAYERS_BAD_DIR)/expected.txt) \
+	    <(grep ': FAIL' $(LP_LAYERS_BAD_DIR)/check.log | grep -v ' problems in ' | sort) > $(LP_LAYERS_BAD_DIR)/diff.txt; then \
+	  echo "lp-check-floorplan: the bad layers did not fail as expected, see $(LP_LAYERS_BAD_DIR)/diff.txt"; exit 1; \
+	else \
+	  echo "lp-check-floorplan: bad_layers.def fails as it must:"; grep ': FAIL' $(LP_LAYERS_BAD_DIR)/check.log; \
+	fi
+
+lp-netlist-checks: $(LP_FINAL_DB) lp-extract
+	$(MAKE) netlist-checks CHECK_STAGE=lp_final CHECK_DB=$(LP_FINAL_DB) CHECK_SPEF=$(LP_EXTRACT_DIR)/typ.spef \
+	  SCAN_REPORT=$(LP_PLACE_DIR)/log.txt XCHECK_RTL="--rtl-list $(LP_DIR)/rtl.f"
+
+lp-bench-checks: $(LP_DESIGN)
+	$(CHECK_TOOLS) python3 tb/run_gate_probes.py --build $(LP_DIR)/gate_probes --rtl $(LP_SRC)/rtl
+
+lp-paths-checks: $(LP_GDS) lp-extract
+	$(MAKE) worst-paths worst-paths-bad fill-coupling fill-coupling-bad FINAL_DB=$(LP_FINAL_DB) FINAL_DEF=$(LP_FINAL_DEF) \
+	  FINAL_DIR=$(LP_FINAL_DIR) GDS=$(LP_GDS) MERGED_GDS=$(LP_MERGED_GDS) EXTRACT_DIR=$(LP_EXTRACT_DIR) \
+	  PATHS_DIR=$(LP_DIR)/worst_paths FILL_DIR=$(LP_DIR)/fill_coupling PATHS_REFERENCE=$(LP_SIGNOFF_REPORT)
+
+# Power by group, unit, register class and clock domain, 1.1 against 1.2, from the sign-off runs
+lp-power-table:
+	python3 flow/power_table.py $(BUILD)/signoff/bbm_chip_eco1/power/instances.tsv $(ECO1_FINAL_NETLIST) \
+	  --after $(BUILD)/signoff/bbm_chip_lp/power/instances.tsv $(LP_FINAL_NETLIST) --out $(LP_DIR)/power_table
+
+lp-power-table-bad: lp-power-table
+	python3 tests/cases/power_table/make_bad.py $(BUILD)/signoff/bbm_chip_lp $(LP_FINAL_NETLIST) $(LP_DIR)/power_table/bad
+
+# Whole sign-off of the 1.2 chip, then its own checks
+signoff-lp: lp
+	$(MAKE) lp-model lp-equiv lp-equiv-bad lp-check-clock lp-check-clock-bad lp-check-floorplan lp-enables lp-enables-bad
+	status=0; signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) lp-netlist-checks lp-bench-checks lp-paths-checks lp-power-table lp-power-table-bad && \
+	exit $$status
+
+# Hand-off views of release 1.2, beside those of 1.0 and 1.1
+LP_HANDOFF_DIR := $(BUILD)/handoff_1.2
+LP_VIEWS_DIR := $(LP_DIR)/views
+LP_LAYOUT_VIEWS := $(addprefix $(LP_HANDOFF_DIR)/$(TOP),.v _power.v _func.sdc _shift.sdc _bondpads.csv .lef)
+LP_VIEW_INPUTS := $(LP_FINAL_DB) $(FUNC_SDC) flow/views.tcl $(BACKEND_SHARED)
+LP_LAYOUT_VIEWS_RUN := env BBM_VIEW=layout BBM_IN=$(LP_FINAL_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) \
+  BBM_HANDOFF=$(LP_HANDOFF_DIR) BBM_OUT=$(LP_VIEWS_DIR)/layout BBM_TOP=$(TOP) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/views.tcl
+lp_liberty = $(LP_HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).lib
+lp_spef = $(LP_HANDOFF_DIR)/$(TOP)_$(CORNER_NAME_$(1)).spef
+lp_corner_run = env BBM_VIEW=$(1) BBM_IN=$(LP_FINAL_DB) BBM_SDC=$(FUNC_SDC) BBM_SPEF=$(LP_EXTRACT_DIR)/$(1).spef \
+  BBM_LIBERTY=$(call lp_liberty,$(1)) BBM_SPEF_OUT=$(call lp_spef,$(1)) \
+  BBM_HANDOFF=$(LP_HANDOFF_DIR) BBM_OUT=$(LP_VIEWS_DIR)/$(1) BBM_TOP=$(TOP) \
+  BBM_THREADS=$(THREADS) $(PNR) -exit flow/views.tcl
+LP_HANDOFF_GDS := $(LP_HANDOFF_DIR)/$(TOP).gds
+LP_HANDOFF_VIEWS := $(LP_HANDOFF_GDS) $(LP_LAYOUT_VIEWS) \
+  $(foreach corner,$(VIEW_CORNERS),$(call lp_liberty,$(corner)) $(call lp_spef,$(corner)))
+LP_HANDOFF_RUN := cp $(LP_GDS) $(LP_HANDOFF_GDS) && \
+  for view in $(LP_HANDOFF_VIEWS); do \
+    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+  done && \
+  ( cd $(LP_HANDOFF_DIR) && for view in $(notdir $(LP_HANDOFF_VIEWS)); do \
+    printf "%12d  %s  %s\n" $$(stat -c %s $$view) $$(sha256sum $$view | cut -d" " -f1) $$view; \
+  done ) > $(LP_HANDOFF_DIR)/manifest.txt && \
+  cat $(LP_HANDOFF_DIR)/manifest.txt
+
+LP_VIEW_CORNER_TARGETS := $(VIEW_CORNERS:%=lp-views-%)
+
+.PHONY: lp-views lp-views-layout $(LP_VIEW_CORNER_TARGETS) lp-handoff lp-handoff-check lp-handoff-check-bad
+
+lp-views: lp-views-layout $(LP_VIEW_CORNER_TARGETS)
+
+lp-views-layout: $(LP_FINAL_DB)
+	$(call stage,$(LP_VIEWS_DIR)/layout,$(LP_VIEW_INPUTS) $(SHIFT_SDC),$(LP_LAYOUT_VIEWS),$(LP_LAYOUT_VIEWS_RUN))
+
+$(LP_VIEW_CORNER_TARGETS): lp-views-%: $(LP_FINAL_DB) lp-extract
+	$(call stage,$(LP_VIEWS_DIR)/$*,$(LP_VIEW_INPUTS) $(LP_EXTRACT_DIR)/$*.spef,$(call lp_liberty,$*) $(call lp_spef,$*),$(call lp_corner_run,$*))
+
+lp-handoff: lp-views $(LP_GDS) lp-power-table
+	$(call stage,$(LP_VIEWS_DIR)/handoff,$(LP_GDS) $(filter-out $(LP_HANDOFF_GDS),$(LP_HANDOFF_VIEWS)),$(LP_HANDOFF_VIEWS) $(LP_HANDOFF_DIR)/manifest.txt,$(LP_HANDOFF_RUN))
+	@mkdir -p $(LP_HANDOFF_DIR)
+	cp $(LP_DIR)/power_table/power_table.rst $(LP_HANDOFF_DIR)/power.rst
+
+lp-handoff-check:
+	$(MAKE) handoff-check ECO1_SUBMAKE=1 HANDOFF_DIR=$(LP_HANDOFF_DIR) HANDOFF_REFERENCE=$(LP_SIGNOFF_REPORT) \
+	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.2
+
+lp-handoff-check-bad:
+	$(MAKE) handoff-check-bad ECO1_SUBMAKE=1 HANDOFF_DIR=$(LP_HANDOFF_DIR) HANDOFF_REFERENCE=$(LP_SIGNOFF_REPORT) \
+	  HANDOFF_CHECK_DIR=$(BUILD)/check/handoff_1.2
+
+# Views of all three releases
+handoff: lp-handoff
+ifndef ECO1_SUBMAKE
+handoff-check: lp-handoff-check
+handoff-check-bad: lp-handoff-check-bad
+endif
