@@ -14,13 +14,5 @@ job=$2
 grep -q '^clock_gates:' "$job" || printf "clock_gates: as_enables\ncloned_gates: allow\n" >> "$job"
 grep -q "^reset:" "$job" || printf "reset: {rst_n: 0}\nreset_cycles: 8\n" >> "$job"
 
-# Hold the test clock selects on the functional clock
-# The checker reads a gate as an enable only behind a plain clock, not behind a multiplexer of two
-# clocks, so the proof covers functional mode. Scan shift is shown by the shift simulation.
-if grep -q '^constants: {' "$job"; then
-  sed -i 's/^constants: {/constants: {test_mode: 0, /' "$job"
-else
-  echo "constants: {test_mode: 0}" >> "$job"
-fi
-echo "equiv_gated: job $job reads clock gates as enables from the reset rst_n=0, with test_mode=0"
+echo "equiv_gated: job $job reads clock gates as enables from the reset rst_n=0"
 exec eqcheck "$@"

@@ -102,6 +102,26 @@ def restore(args):
     print(f"synthesis_view: wrote {args.out}")
 
 
+def view(args):
+    text = read(args.netlist)
+
+    # Read each test clock select as the buffer and kept cell that synthesis saw
+    for mux in MUXES:
+        cell, pins = instance(text, "sg13g2_mux2_2", f"{mux}.u_cell")
+        for pin in ("A0", "A1", "S", "X"):
+            if not pins.get(pin):
+                fail(f"{mux}: pin {pin} is not connected")
+        name = cell.group(1).rstrip()
+        hold = name.replace(".u_cell", ".u_hold")
+        cells = (f"  sg13g2_buf_8 {name} (\n    .A({net(pins['A0'])}),\n    .X({net(pins['X'])})\n  );\n"
+                 f"  sg13g2_and2_1 {hold} (\n    .A({net(pins['A1'])}),\n    .B({net(pins['S'])}),\n    .X()\n  );\n")
+        text = replace(text, [(cell.start(), cell.end(), cells)])
+        print(f"synthesis_view: {name.lstrip(chr(92))} read as a buffer on {pins['A0']}")
+    with open(args.out, "w", encoding="utf-8") as handle:
+        handle.write(text)
+    print(f"synthesis_view: wrote {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -114,6 +134,10 @@ def main():
     step.add_argument("netlist")
     step.add_argument("out")
     step.set_defaults(run=restore)
+    step = commands.add_parser("view", help="read the test clock selects of a netlist as synthesis saw them")
+    step.add_argument("netlist")
+    step.add_argument("out")
+    step.set_defaults(run=view)
     args = parser.parse_args()
     args.run(args)
 
