@@ -283,3 +283,38 @@ The change of release 1.1, which judges markers in windows centred on bucket 0, 
      - The run-state table gives every entry, and the one-turn rule holds while the chip stays aligned.
      - Interface, run states
 
+
+Release 1.2
+-----------
+
+The power recovery of release 1.2 was reviewed against the requirements, the 1.1 RTL and the clock tree scripts before the enables were written. Its rows keep the numbers of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 24
+     - With ``RUN`` cleared and the last period swapped, the stream drains the idle bank while no bucket flows. Read registers beside the accumulator macros that load on the bucket valid alone would never load, so all 256 words of the frame and any SPI read of that bank would carry the last bucket's sums, and during a run a drain word read in a cycle without a bucket would repeat the word before. A held valid tag would repeat a bucket in the read-modify-write, which has no bypass for it.
+     - high
+     - Valid tags load on every cycle. The accumulator read registers load on ``read_valid | idle1_valid``, the bucket reads and the idle-bank reads of the drain and the host. The template read register of 1.1 already loads on its own valid, and host reads of the template memory have a register of their own, so it needed no change. Each register group of the patch states its flows (lp/README.md).
+     - The locked bench on the patched RTL and on the final netlist (``idle``, ``spi_drain``, ``workload``, ``access``). A copy whose read registers load on ``read_valid`` alone fails all 12 runs.
+   * - 25
+     - With leaf gates in place, a clock report that walks through buffers and inverters alone counts the gates' clock pins as the branch registers, so the clock-target check fails on the register count, insertion and skew end at the gate pins, and the region balancing of the tree sees a region with many leaf gates as early.
+     - medium
+     - The 1.2 clock report (lp/clock_report.tcl), its check (lp/check_clock.py) and the region balancing of the 1.2 tree (lp/cts.tcl) walk through the leaf gates to the registers and list the gate pins apart. The check counts the registers of each region in the netlist apart from the walk.
+     - ``make lp-check-clock``, ``lp-check-clock-bad`` (among its cases a report that stops at the leaf gates)
+   * - 26
+     - The kit's only clock gate has the drive of ``sg13g2_buf_1``. At the centre of eight scan flops and 15 fF of wire it gives 0.167 ns of transition at typical, over sign-off's clock-pin slew limit.
+     - medium
+     - Each enable's registers are regrouped by place into gates of at most eight. A gate drives its group directly up to an estimated 30 fF and through one ``sg13g2_buf_2`` above it. With the bound set at an estimated 35 fF, 32 clock pins reached 154 ps.
+     - Sign-off ``clocks`` and ``electrical`` on the 1.2 chip; the power record's table of measures, with the gates' and buffers' own power
+   * - 27
+     - Gate inference wherever the report shows a gain puts gates on the FIFO storage (dco) and the SPI registers (sclk), against the rule that every gate sits below the regional gates, and counts the FIFO's gain. About 500 of the enable registers load with each bucket and can save only a quarter.
+     - low
+     - Synthesis names the core-clock units alone and leaves out the launch registers, so dco, sclk and ``str_launch`` keep their trees. The estimate counts per-bucket registers at a quarter.
+     - The inferred gates by clock domain in the power record; the dco capture skew in the clock report
