@@ -54,11 +54,34 @@ quarter of its clock-pin power (one cycle in four carries no bucket), a held
 register at most all of it. Each leaf gate serves 8 registers and costs the mean
 internal_w of the regional gates in the report.
 
+Measures (two chips only): the registers of one class with the leaf gates and leaf
+buffers (leaf_buffer_N) that clock them, so that the cost of a leaf gate is set
+against the power it saves.
+  Enables on the datapath stages       per-bucket datapath
+  Gates on registers that hold         held with enable
+  Clock tree above the gates           clock buffers other than leaf buffers, regional gates
+  Everything else                      the rest of the chip
+A leaf gate goes with the class held by most of the registers behind it (a tie goes
+to the class that comes first in the table Registers by class), a leaf buffer with
+the class held by most of the registers it drives.
+Registers are matched between the chips by name without the suffix of the mapped
+flip-flop ($_DFF_P_, $_DFFE_PP_), and a matched register takes its class in the
+second chip in both. The estimate of a measure uses the first report alone: the
+registers of the class that the second netlist places behind leaf gates, times the
+core clock-pin power per register and the saving share above, less the leaf gates
+of the class times the mean internal_w of the regional gates. For held registers
+it is an upper bound.
+
+A negative internal_w is accepted, because the kit's antenna diode has a negative
+rise power in its Liberty view.
+
 The script fails, with a line starting "power_table: FAIL", on an input that is
 missing or cannot be parsed, on an instance of the report that the netlist does
 not hold (fill, decap and tap cells aside) or the reverse, on a cell that differs
-between them, on a report whose sum is more than 0.1% off sign-off's power_mw in
-report.json, and on any table that does not add up to the report within 0.1%.
+between them, on a negative switching_w or leakage_w, on a report whose sum is more
+than 0.1% off sign-off's power_mw in report.json, on any table that does not add up
+to the report within 0.1%, on a leaf buffer that drives no register, and on measures
+that do not hold every instance once or do not add up to the report exactly.
 """
 
 FIELDS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -69,6 +92,8 @@ PAD = re.compile(r"^(sg13g2_IOPad|bondpad|sg13g2_Filler|sg13g2_Corner)")
 MACRO = re.compile(r"^RM_IHPSG13_")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 REGIONAL_GATE = re.compile(r"^u_core\.u_gate_(\w+)\.u_cell$")
+LEAF_BUFFER = re.compile(r"^leaf_buffer_\d+$")
+MAPPED_SUFFIX = re.compile(r"\$_[A-Z0-9_]+$")
 CLOCK_MUX = re.compile(r"^u_core\.u_(\w+)_clock_mux\.u_cell$")
 MUX_DOMAINS = {"core": "core", "dco": "dco", "sclk": "sclk", "launch": "str_launch"}
 PAD_DOMAINS = {"tck": "tck"}
@@ -86,6 +111,9 @@ DOMAIN_CLASSES = {"dco": "FIFO storage (dco)", "sclk": "SPI (sclk)", "str_launch
                   "tck": "test clock only"}
 BUCKET_SHARE = {"per-bucket datapath": 0.25, "held with enable": 1.0}
 REGISTERS_PER_GATE = 8
+MEASURES = ("Enables on the datapath stages", "Gates on registers that hold", "Clock tree above the gates",
+            "Everything else")
+MEASURE_CLASSES = {"per-bucket datapath": MEASURES[0], "held with enable": MEASURES[1]}
 
 
 class Failure(Exception):
@@ -124,9 +152,13 @@ def read_report(path):
             values = [float(word) for word in words[2:]]
         except ValueError as error:
             raise Failure(f"{path} line {number}: {error}") from error
-        if not all(math.isfinite(value) and value >= 0 for value in values):
-            raise Failure(f"{path} line {number}: power is not a finite positive number")
         internal, switching, leakage, total = values
+        if not all(math.isfinite(value) for value in values):
+            raise Failure(f"{path} line {number}: power is not a finite number")
+
+        # Allow a negative internal_w, because the kit's antenna diode has a negative rise power
+        if switching < 0 or leakage < 0:
+            raise Failure(f"{path} line {number}: switching_w or leakage_w is negative")
         if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
             raise Failure(f"{path} line {number}: total_w is not the sum of internal, switching and leakage")
         if words[0] in rows:
@@ -740,7 +772,32 @@ def analyse(report_path, netlist_path, figures_path, liberty_paths):
         if abs(value - register_mw) > TOLERANCE * register_mw:
             raise Failure(f"table by {table} sums to {value:.3f} mW of registers, the groups give {register_mw:.3f} mW")
 
-    return {
+    # Registers behind each leaf gate and leaf buffer
+    def clocked_registers(name):
+        found = []
+        pending = list(netlist.outputs[name])
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in netlist.loads.get(net, ()):
+                if kinds[load] == "register" and liberty[netlist.cells[load]]["pins"][pin]["clock"]:
+                    found.append(load)
+                elif kinds[load] in ("clock buffer", "data buffer"):
+                    pending.extend(netlist.outputs[load])
+        return found
+
+    leaf_gates = {name: clocked_registers(name) for name, kind in kinds.items()
+                  if kind == "gate" and not REGIONAL_GATE.match(name)}
+    leaf_buffers = {name: clocked_registers(name) for name, kind in kinds.items()
+                    if LEAF_BUFFER.match(name) and kind in ("clock buffer", "data buffer")}
+    detail = {"report": report, "kinds": kinds, "classes": {name: entry["class"] for name, entry in flops.items()},
+              "leaf": {name: entry["leaf"] for name, entry in flops.items()}, "leaf_gates": leaf_gates,
+              "leaf_buffers": leaf_buffers}
+
+    return detail, {
         "report": report_path,
         "netlist": netlist_path,
         "power_mw": figure,
@@ -766,7 +823,7 @@ def analyse(report_path, netlist_path, figures_path, liberty_paths):
 
 # Text and reStructuredText
 
-def text_table(title, headers, rows):
+def text_table(title, headers, rows, notes=()):
     cells = [headers] + [[str(value) for value in row] for row in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
     lines = [title, ""]
@@ -775,14 +832,18 @@ def text_table(title, headers, rows):
         lines.append("  ".join(words).rstrip())
         if number == 0:
             lines.append("  ".join("-" * width for width in widths))
+    for note in notes:
+        lines += ["", note]
     return "\n".join(lines) + "\n"
 
 
-def rst_table(title, headers, rows):
+def rst_table(title, headers, rows, notes=()):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [headers] + rows:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {value}" for value in row[1:]]
+    for note in notes:
+        lines += ["", note]
     return "\n".join(lines) + "\n"
 
 
@@ -865,6 +926,136 @@ def difference(before, after):
     return result
 
 
+# Measures: each register class with the leaf gates and buffers that serve it
+
+MEASURE_NOTES = (
+    "A leaf gate is counted with the class of the majority of the registers behind it (ties go to the "
+    "class that comes first in Registers by class), a leaf buffer with that of most of the registers it drives. "
+    "Registers are matched by name without the suffix of the mapped flip-flop, and a matched register "
+    "takes its class in the after chip in both columns, so that a register that gains a leaf gate is "
+    "compared with itself.",
+    "Clock tree above the gates holds the clock buffers other than leaf buffers and the regional gates. "
+    "Everything else holds macros, pads, data buffers, clock muxes, other logic, the other register "
+    "classes with their leaf gates and buffers, and leaf gates with no register behind them.",
+)
+
+
+def split_measures(detail, register_class, netlist):
+    """Power and counts of each measure in one chip."""
+    orphans = sorted(name for name, registers in detail["leaf_buffers"].items() if not registers)
+    if orphans:
+        raise Failure(f"{len(orphans)} leaf buffers in {netlist} drive no register, first {orphans[0]}")
+
+    def majority(registers):
+        counts = defaultdict(int)
+        for name in registers:
+            counts[register_class[name]] += 1
+        return max(CLASSES, key=lambda name: counts[name]) if counts else None
+
+    gate_class = {name: majority(registers) for name, registers in detail["leaf_gates"].items()}
+    buffer_class = {name: majority(registers) for name, registers in detail["leaf_buffers"].items()}
+    rows = {measure: {"instances": 0, "mw": 0.0, "registers": 0, "leaf_gates": 0, "leaf_buffers": 0,
+                      "register_mw": 0.0, "leaf_gate_mw": 0.0, "leaf_buffer_mw": 0.0} for measure in MEASURES}
+    for name, row in detail["report"].items():
+        kind = detail["kinds"][name]
+        part = None
+        if kind == "register":
+            measure = MEASURE_CLASSES.get(register_class[name], MEASURES[3])
+            part = "register"
+        elif name in gate_class:
+            measure = MEASURE_CLASSES.get(gate_class[name], MEASURES[3])
+            part = "leaf_gate"
+        elif name in buffer_class:
+            measure = MEASURE_CLASSES.get(buffer_class[name], MEASURES[3])
+            part = "leaf_buffer"
+        elif kind == "clock buffer" or (kind == "gate" and REGIONAL_GATE.match(name)):
+            measure = MEASURES[2]
+        else:
+            measure = MEASURES[3]
+        rows[measure]["instances"] += 1
+        rows[measure]["mw"] += mw(row[4])
+        if part:
+            rows[measure][part + "s"] += 1
+            rows[measure][part + "_mw"] += mw(row[4])
+
+    # Check that the measures close on the report
+    instances = sum(row["instances"] for row in rows.values())
+    total = sum(row["mw"] for row in rows.values())
+    report_mw = mw(sum(row[4] for row in detail["report"].values()))
+    if instances != len(detail["report"]) or not math.isclose(total, report_mw, rel_tol=1e-9, abs_tol=1e-9):
+        raise Failure(f"measures of {netlist} hold {instances} instances and {total:.6f} mW, "
+                      f"the report {len(detail['report'])} and {report_mw:.6f} mW")
+    return rows, gate_class
+
+
+def register_keys(names):
+    """Register names without the suffix of the mapped flip-flop, where that leaves them unique."""
+    keys = defaultdict(list)
+    for name in names:
+        keys[MAPPED_SUFFIX.sub("", name)].append(name)
+    return {key: names[0] for key, names in keys.items() if len(names) == 1}
+
+
+def measures(before, after, before_detail, after_detail):
+    """Measures of both chips, with the gain of each estimated from the first report alone."""
+
+    # Match registers by name without the mapped cell suffix, because an added enable renames them
+    after_classes = after_detail["classes"]
+    after_keys = register_keys(after_classes)
+    match = {name: after_keys[key] for key, name in register_keys(before_detail["classes"]).items()
+             if key in after_keys}
+    before_classes = {name: after_classes[match[name]] if name in match else class_
+                      for name, class_ in before_detail["classes"].items()}
+    moved = [name for name, class_ in before_detail["classes"].items() if before_classes[name] != class_]
+
+    old, _ = split_measures(before_detail, before_classes, before["netlist"])
+    new, gate_class = split_measures(after_detail, after_classes, after["netlist"])
+    progress(f"measures: {len(match)} registers matched by name, {len(moved)} of them change class, "
+             f"{sum(row['leaf_gates'] for row in new.values())} leaf gates and "
+             f"{sum(row['leaf_buffers'] for row in new.values())} leaf buffers placed by the registers they clock")
+
+    # Estimate the saving of leaf gates from the first report
+    pin_mw = before["estimate"]["core_clock_pin_uw"] * 1e-3
+    gate_mw = before["estimate"]["regional_gate_internal_uw"] * 1e-3
+    parts = ("register", "leaf_gate", "leaf_buffer")
+    rows = []
+    for measure in MEASURES:
+        first, second = old[measure], new[measure]
+        classes = [class_ for class_, each in MEASURE_CLASSES.items() if each == measure]
+        row = {"measure": measure, "classes": classes, "before_mw": first["mw"], "after_mw": second["mw"],
+               "difference_mw": second["mw"] - first["mw"], "before_instances": first["instances"],
+               "after_instances": second["instances"], "registers": second["registers"],
+               "leaf_gates": second["leaf_gates"], "leaf_buffers": second["leaf_buffers"],
+               "parts_mw": {"before": {part: first[part + "_mw"] for part in parts},
+                            "after": {part: second[part + "_mw"] for part in parts}},
+               "estimate": None}
+        if classes:
+            share = BUCKET_SHARE[classes[0]]
+            gated = sum(1 for name, each in before_detail["classes"].items()
+                        if each == classes[0] and name in match and after_detail["leaf"][match[name]])
+            gates = sum(1 for each in gate_class.values() if each == classes[0])
+            bound = "expected"
+            if share == 1:
+                bound = "upper bound, as every held register is taken to save all of its clock-pin power"
+            row["estimate"] = {"registers_gated": gated, "clock_pin_uw": 1e3 * pin_mw, "saving_share": share,
+                               "leaf_gates": gates, "gate_internal_uw": 1e3 * gate_mw,
+                               "saving_mw": gated * pin_mw * share - gates * gate_mw,
+                               "measured_saving_mw": -row["difference_mw"], "bound": bound}
+        rows.append(row)
+    return {"rows": rows, "before_mw": before["report_mw"], "after_mw": after["report_mw"],
+            "registers_matched": len(match), "registers_changing_class": len(moved), "notes": list(MEASURE_NOTES)}
+
+
+def measure_layout(result):
+    rows = [[row["measure"], f"{row['before_mw']:.3f}", f"{row['after_mw']:.3f}", f"{row['difference_mw']:+.3f}",
+             row["registers"], row["leaf_gates"], row["leaf_buffers"]] for row in result["rows"]]
+    rows.append(["total", f"{result['before_mw']:.3f}", f"{result['after_mw']:.3f}",
+                 f"{result['after_mw'] - result['before_mw']:+.3f}", sum(row["registers"] for row in result["rows"]),
+                 sum(row["leaf_gates"] for row in result["rows"]), sum(row["leaf_buffers"] for row in result["rows"])])
+    return ("Measures", ["measure", "mW before", "mW after", "difference mW", "registers after", "leaf gates after",
+                         "leaf buffers after"], rows, result["notes"])
+
+
 def figures_beside(report_path):
     return os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(report_path))), "report.json")
 
@@ -885,12 +1076,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        before = analyse(args.report, args.netlist, args.figures or figures_beside(args.report), args.liberty)
+        before_detail, before = analyse(args.report, args.netlist, args.figures or figures_beside(args.report),
+                                        args.liberty)
         if args.after:
-            after = analyse(args.after[0], args.after[1], args.after_figures or figures_beside(args.after[0]),
-                            args.liberty)
+            after_detail, after = analyse(args.after[0], args.after[1],
+                                          args.after_figures or figures_beside(args.after[0]), args.liberty)
             tables = compare_layouts(before, after)
             result = {"before": before, "after": after, "difference": difference(before, after)}
+            result["measures"] = measures(before, after, before_detail, after_detail)
+            tables.append(measure_layout(result["measures"]))
         else:
             tables = layouts(before)
             result = before

@@ -24,7 +24,7 @@ LP_SRC_RUN := rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && \
 lp-src: $(LP_DESIGN)
 
 $(LP_DESIGN): FORCE
-	$(call stage,$(LP_DIR)/src_stamp,$(ECO1_COPIED) $(LP_PATCHES) eco/design_json.py lp/lp.mk,$(LP_DESIGN),$(LP_SRC_RUN))
+	$(call stage,$(LP_DIR)/src_stamp,$(ECO1_COPIED) $(LP_PATCHES) eco/design_json.py,$(LP_DESIGN),$(LP_SRC_RUN))
 
 # Model tests of the copy, whose model is that of 1.1
 lp-model: lp-src python-packages
@@ -413,4 +413,4 @@ endif
 .PHONY: lp-picture
 
 lp-picture: $(LP_FINAL_DB)
-	env BBM_DEF=$(LP_FINAL_DEF) BBM_PICTURE=$(LP_FINAL_DIR)/final.png BBM_RESOLUTION=2.0 $(VIEW) flow/picture.tcl
+	env BBM_DEF=$(LP_FINAL_DEF) BBM_PICTURE=$(LP_FINAL_DIR)/final.png BBM_RESOLUTION=3.0 $(VIEW) flow/picture.tcl

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -64,7 +65,34 @@ def empty(lines, figures):
     return "", figures, "is empty"
 
 
-CASES = (truncated, cut_at_line, foreign_instance, bad_number, row_total, wrong_cell, off_total, empty)
+def negative_switching(lines, figures):
+    lines = list(lines)
+    number = first_register(lines)
+    words = lines[number].split("\t")
+    internal, leakage = float(words[2]), float(words[4])
+    lines[number] = "\t".join(words[:3] + ["-1e-06", words[4], repr(internal - 1e-06 + leakage)])
+    return "\n".join(lines) + "\n", figures, "switching_w or leakage_w is negative"
+
+
+CASES = (truncated, cut_at_line, foreign_instance, bad_number, row_total, wrong_cell, off_total, empty,
+         negative_switching)
+
+GATE = re.compile(r"sg13g2_slgcp_1\s+\\?(\S+)\s*\(([^;]*)\);")
+
+
+def orphan_leaf_buffer(lines, text):
+    """Adds a leaf buffer on a gated clock that drives nothing, on a leaf gate where the netlist has one."""
+    gates = GATE.findall(text)
+    gates.sort(key=lambda gate: gate[0].startswith("u_core.u_gate_"))
+    if not gates:
+        return None
+    clock = re.search(r"\.GCLK\(\s*(\S+?)\s*\)", gates[0][1]).group(1)
+    number = 1 + max([int(each) for each in re.findall(r"\bleaf_buffer_(\d+)\b", text)] + [0])
+    name = f"leaf_buffer_{number}"
+    cell = f" sg13g2_buf_2 {name} (.A({clock} ),\n    .X(leaf_orphan_{number}));\n"
+    end = text.rindex("endmodule")
+    lines = lines + [f"{name}\tsg13g2_buf_2\t0.0\t0.0\t0.0\t0.0"]
+    return "\n".join(lines) + "\n", text[:end] + cell + text[end:], gates[0][0], "drive no register"
 
 
 def main():
@@ -110,10 +138,42 @@ def main():
         else:
             print(f"power_table bad cases: {case.__name__} fails as it must: {verdict[0]}")
 
-    # Check netlists that are cut short or not there
+    # Compare the good chip with a copy that has a leaf buffer driving no register
     try:
         with open(args.netlist, encoding="utf-8") as handle:
             text = handle.read()
+    except OSError as error:
+        print(f"power_table bad cases: cannot read the netlist: {error}")
+        return 2
+    orphan = orphan_leaf_buffer(lines, text)
+    folder = os.path.join(args.output, "orphan_leaf_buffer")
+    if orphan is None:
+        print("power_table bad cases: orphan_leaf_buffer cannot run, the netlist has no clock gate")
+        failures += 1
+    else:
+        report, netlist, gate, reason = orphan
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(os.path.join(folder, "power"))
+        for name, content in (("power/instances.tsv", report), ("bbm_chip.v", netlist),
+                              ("report.json", json.dumps(figures))):
+            with open(os.path.join(folder, name), "w", encoding="utf-8") as handle:
+                handle.write(content)
+        print(f"power_table bad cases: orphan_leaf_buffer hangs a leaf buffer on the clock of {gate}", flush=True)
+        run = subprocess.run([sys.executable, SCRIPT, os.path.join(args.run, "power", "instances.tsv"), args.netlist,
+                              "--after", os.path.join(folder, "power", "instances.tsv"),
+                              os.path.join(folder, "bbm_chip.v")], capture_output=True, text=True)
+        with open(os.path.join(folder, "log.txt"), "w", encoding="utf-8") as handle:
+            handle.write(run.stdout + run.stderr)
+        verdict = [line for line in run.stdout.splitlines() if line.startswith("power_table: FAIL")]
+        if run.returncode == 0 or not verdict or reason not in verdict[0]:
+            print(f"power_table bad cases: orphan_leaf_buffer did not fail on '{reason}', see {folder}/log.txt")
+            failures += 1
+        else:
+            print(f"power_table bad cases: orphan_leaf_buffer fails as it must: {verdict[0]}")
+
+    # Check netlists that are cut short or not there
+    try:
         short = os.path.join(args.output, "truncated_netlist.v")
         with open(short, "w", encoding="utf-8") as handle:
             handle.write(text[:len(text) // 2])
@@ -131,7 +191,7 @@ def main():
         else:
             print(f"power_table bad cases: {case} fails as it must: {verdict[0]}")
 
-    total = len(CASES) + 2
+    total = len(CASES) + 3
     if failures:
         print(f"power_table bad cases: FAIL {failures} of {total} cases")
         return 1

@@ -12,5 +12,7 @@ make_bad.py takes a sign-off run folder (power/instances.tsv and report.json) an
 | wrong_cell | the first register given another cell than in the netlist |
 | off_total | power_mw of report.json raised by 1% |
 | empty | instances.tsv empty |
+| negative_switching | the first register's switching_w given as -1e-06 (total_w kept the sum) |
+| orphan_leaf_buffer | a leaf_buffer_N on the gated clock of a leaf gate (a regional gate where the netlist has no leaf gate) that drives nothing, compared with the good chip by `--after` |
 | truncated_netlist | the first half of the netlist |
 | missing_netlist | a netlist path that does not exist |
