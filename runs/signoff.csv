@@ -37,3 +37,22 @@ bbm_chip_eco1,setup_slack_ns,0.433303
 bbm_chip_eco1,synth_cells,32527
 bbm_chip_eco1,timed_endpoints,19049
 bbm_chip_eco1,wire_length_um,1.83011e+06
+bbm_chip_lp,bench_bucket_rate_mhz,99.939
+bbm_chip_lp,bench_idle_from_ns,1.30652e+06
+bbm_chip_lp,bench_idle_to_ns,1.32445e+06
+bbm_chip_lp,bench_power_from_ns,1.35263e+06
+bbm_chip_lp,bench_power_to_ns,1.43461e+06
+bbm_chip_lp,cell_area_um2,617810
+bbm_chip_lp,core_area_um2,2.28397e+06
+bbm_chip_lp,die_area_um2,5.1076e+06
+bbm_chip_lp,excepted_endpoints,813
+bbm_chip_lp,exceptions,23
+bbm_chip_lp,hold_slack_ns,0.109093
+bbm_chip_lp,max_delays_ns,7.5
+bbm_chip_lp,multicycles,3
+bbm_chip_lp,period_ns,7.505
+bbm_chip_lp,power_mw,77.0592
+bbm_chip_lp,setup_slack_ns,0.470552
+bbm_chip_lp,synth_cells,30635
+bbm_chip_lp,timed_endpoints,20401
+bbm_chip_lp,wire_length_um,1.82666e+06
