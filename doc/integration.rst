@@ -3,9 +3,20 @@ Kloof-BBM integration
 
 Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
-Two releases stand (README.rst and doc/release.rst). The views of release 1.0 land in ``build/handoff/`` and those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``. Everything on this page holds for both, except where the section on release 1.1 says otherwise.
+Three releases stand (README.rst and doc/release.rst). The views of release 1.0 land in ``build/handoff/``, those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``, and those of release 1.2, a new implementation of 1.1 for power, in ``build/handoff_1.2/``. Everything on this page holds for all three, except where the sections on releases 1.1 and 1.2 say otherwise.
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the 1.1 function for lower power, and nothing that you connect changes. Ports, bond pads and their order, the die and core outlines, the keep-out, the pad ring, the supplies, the macro places and both SDC files are those of release 1.1. The cells inside the core are placed and routed anew, so use the 1.2 views as a set and mix none of them with those of 1.1. What differs:
+
+- 676 leaf clock gates (``sg13g2_slgcp_1``) hold the clock of 3,895 core registers in cycles in which they do not load, 394 of them through one ``sg13g2_buf_2``. Their test enables are driven by ``scan_en``, so scan shift is unchanged, and the chains hold 2,076, 2,089 and 366 flops with the lockup latches of 1.1.
+- The core clock arrives later at the registers: the insertion from the ``core_clk`` pad is 2.896 ns at slow against 2.540 ns (doc/trunk_1.2.rst), and the Liberty models carry the new arcs. The worst setup slack is +0.471 ns at the stream outputs and the worst hold slack +0.109 ns into a memory address at fast.
+- The sustained workload takes 77.1 mW at typical against 83.9 mW, and the idle standard-cell power is 8.71% of full load (runs/lp_power.rst).
+
+``make handoff`` writes the views of 1.2 into ``build/handoff_1.2/``, with ``power.rst``, the power of 1.1 and 1.2 side by side by group, unit, register class, clock domain and measure. ``make handoff-check`` reads them back against the 1.2 sign-off report. With the kit's own Liberty the worst setup path at slow reads 72 ps slower than sign-off (20 ps on 1.0), because the recovery after routing left smaller cells on it, so the read-back allows 80 ps there. Expect that much less setup slack when you time 1.2 with the kit's Liberty.
 
 Release 1.1
 -----------
@@ -16,7 +27,7 @@ ECO 1 changes the marker check inside run control and nothing that you connect. 
 - 51 nets rerouted, on Metal1 to Metal5 only.
 - The netlists, parasitics and Liberty models of the three corners are written from the patched chip. The models' arcs at the ports are those of 1.0, since no port path passes the changed cells, and the worst setup and hold slacks of sign-off are unchanged.
 
-``make handoff`` writes the views of both releases, and ``make handoff-check`` reads both back against their own sign-off reports. ``build/handoff_1.1/changes.md`` (doc/changes_1.1.md) lists every cell, net and wiring layer that differs from 1.0, the density of each layer after fill in both, the slack of each mode and corner in both, and the enable and swap paths before and after.
+``make handoff`` writes the views of every release, and ``make handoff-check`` reads each back against its own sign-off report. ``build/handoff_1.1/changes.md`` (doc/changes_1.1.md) lists every cell, net and wiring layer that differs from 1.0, the density of each layer after fill in both, the slack of each mode and corner in both, and the enable and swap paths before and after.
 
 Views
 -----
