@@ -114,3 +114,21 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 619,393
+   * - Release 1.2 first layout, leaf gates bounded at an estimated 35 fF, power and clocks only (runs/lp_power.rst)
+     - 1287203
+     - routed, sign-off ``power``, ``clocks``
+     - +0.646
+     - not read
+     - +0.125 (fast)
+     - 0 edges short of tracks
+     - 0 router violations
+     - not read
+   * - Release 1.2 sign-off, recorded, SIGNOFF PASS, 77.059 mW (runs/lp_power.rst)
+     - e43c201
+     - filled GDS, sign-off, own checks
+     - +0.471
+     - 0.000
+     - +0.109 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 617,810
