@@ -274,7 +274,7 @@ The regional gates, the hub and the trunk are built as in 1.0 (lp/cts.tcl). The 
      - 0.133 ns
      - 0.132 ns
 
-The leaf gates' delay from clock pin to output is 0.169 to 0.217 ns on average by region at slow, 0.106 to 0.137 ns at typical (``make lp-check-clock``, ``build/lp/clock/final``). Sign-off's clock-pin slew at typical is within 150 ps at every register. A first layout that let a gate drive an estimated 35 fF without a buffer reached 154 ps at 32 clock pins, and one that bounded the groups by count alone reached 510 ps behind wide buffered groups.
+The leaf gates' delay from clock pin to output is 0.169 to 0.217 ns on average by region at slow, 0.106 to 0.137 ns at typical (``make lp-check-clock``, ``build/lp/clock/final``). Sign-off's clock-pin slew at typical is within 150 ps at every register. A first layout (commit e070efc) split each enable's registers until every gate drove an estimated 35 fF directly: it needed 890 gates, took 78.694 mW and reached 154 ps at 32 clock pins. One that bounded the groups by count alone, with a buffer behind every gate over the bound, reached 510 ps behind wide groups. The layout recorded here bounds a gate's own load at an estimated 30 fF and a buffered group at 50 fF, which needs 676 gates and 394 buffers.
 
 Layout
 ------

@@ -114,8 +114,8 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 619,393
-   * - Release 1.2 first layout, leaf gates bounded at an estimated 35 fF, power and clocks only (runs/lp_power.rst)
-     - 1287203
+   * - Release 1.2 first layout, 890 leaf gates bounded at an estimated 35 fF, 78.694 mW, clock-pin slew 154 ps (runs/lp_power.rst)
+     - e070efc
      - routed, sign-off ``power``, ``clocks``
      - +0.646
      - not read
