@@ -306,6 +306,30 @@ lp-equiv-bad: lp-equiv-final
 	  grep -m 2 "Verdict\|equiv: FAIL" $(LP_EQUIV_DIR)/against_1.0.log; \
 	fi
 
+# Valid tags clear after every flush, in the bench's resets run and under random flushes into the
+# correlator and the fit, so that no flush opens a leaf gate in a cycle without a bucket
+LP_FLUSH_DIR := $(LP_DIR)/flush
+LP_FLUSH_TOOLS := env SIM="$(SIM)"
+
+.PHONY: lp-flush lp-flush-bad
+
+lp-flush: $(LP_DESIGN)
+	$(LP_FLUSH_TOOLS) python3 lp/check_flush.py $(LP_DESIGN) --build $(LP_FLUSH_DIR)/good
+
+# The two mutants that hold a valid tag open through a flush must fail
+lp-flush-bad: $(LP_DESIGN)
+	@mkdir -p $(LP_FLUSH_DIR)
+	@for mutant in correlation_out fit_diff; do \
+	  if $(LP_FLUSH_TOOLS) python3 lp/check_flush.py $(LP_DESIGN) --build $(LP_FLUSH_DIR)/$$mutant --mutant $$mutant \
+	      > $(LP_FLUSH_DIR)/$$mutant.log 2>&1; then \
+	    echo "lp-flush-bad: the mutant $$mutant passed, see $(LP_FLUSH_DIR)/$$mutant.log"; exit 1; \
+	  elif ! grep -q "check_flush: FAIL .*valid tags set after a flush" $(LP_FLUSH_DIR)/$$mutant.log; then \
+	    echo "lp-flush-bad: the mutant $$mutant failed elsewhere, see $(LP_FLUSH_DIR)/$$mutant.log"; exit 1; \
+	  else \
+	    echo "lp-flush-bad: the mutant $$mutant fails as it must: $$(grep 'check_flush: FAIL' $(LP_FLUSH_DIR)/$$mutant.log)"; \
+	  fi; \
+	done
+
 # Own checks of the 1.2 chip, as for 1.0
 LP_SIGNOFF_REPORT := $(BUILD)/signoff/bbm_chip_lp/report.json
 LP_LAYERS_BAD_DIR := $(LP_DIR)/check/bad_layers
@@ -346,7 +370,8 @@ lp-power-table-bad: lp-power-table
 
 # Whole sign-off of the 1.2 chip, then its own checks
 signoff-lp: lp
-	$(MAKE) lp-model lp-equiv lp-equiv-bad lp-check-clock lp-check-clock-bad lp-check-floorplan lp-enables lp-enables-bad
+	$(MAKE) lp-model lp-equiv lp-equiv-bad lp-check-clock lp-check-clock-bad lp-check-floorplan lp-enables lp-enables-bad \
+	  lp-flush lp-flush-bad
 	status=0; signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) lp-netlist-checks lp-bench-checks lp-paths-checks lp-power-table lp-power-table-bad && \
 	exit $$status

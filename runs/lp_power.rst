@@ -356,7 +356,7 @@ The record run gave::
     figures: power_mw=77.059 period_ns=7.505 setup_slack_ns=0.47055 hold_slack_ns=0.10909
     SIGNOFF PASS bbm_chip_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Coverage is 99.55% of lines and 99.06% of branches, and the mutants 93% (28 of 30) and 90% (18 of 20) in control. Four mutants survive. Mutants 20 (a regional gate's test enable inverted) and 21 (``rx_capture.word_valid`` without reset) survive in 1.0 and 1.1 as well. Mutants 97 (``correlator.sv``, ``~flush`` stuck at 1 in ``out_valid``) and 106 (``peak_fit.sv``, ``flush`` stuck at 0 in ``diff_valid``) only hold an enable open: during a flush they let the next stage's data registers load once more, while that stage's own valid is still cleared by the flush, so the outputs are the same and only power is spent. In 1.1 sign-off proved both equivalent, and with the data registers now holding, the proof ends undecided. The enable check does not see them either, since no flush falls in the workload window, so they stay listed.
+Coverage is 99.55% of lines and 99.06% of branches, and the mutants 93% (28 of 30) and 90% (18 of 20) in control. Four mutants survive. Mutants 20 (a regional gate's test enable inverted) and 21 (``rx_capture.word_valid`` without reset) survive in 1.0 and 1.1 as well. Mutants 97 (``correlator.sv``, ``~flush`` stuck at 1 in ``out_valid``) and 106 (``peak_fit.sv``, ``flush`` stuck at 0 in ``diff_valid``) only hold an enable open: during a flush they let the next stage's data registers load once more, while that stage's own valid is still cleared by the flush, so the outputs are the same and only power is spent. In 1.1 sign-off proved both equivalent, and with the data registers now holding, the proof ends undecided. The enable check does not see them, since no flush falls in the workload window. ``make lp-flush`` binds a check into the five datapath units (lp/flush_check.sv) that every valid tag is clear in the cycle after a flush cycle, and runs it in the bench's resets run and in a unit bench that flushes the correlator and the fit at random while buckets flow (lp/flush_unit_tb.sv, 975 flush cycles). It passes on the 1.2 RTL, and ``make lp-flush-bad`` writes each mutant into a copy: mutant 97 fails in both runs (1 and 539 cycles) and mutant 106 in the unit bench (385 cycles). The check was added after the release commit and ran on the same RTL at a later commit.
 
 Own checks
 ----------
@@ -390,6 +390,8 @@ Each ran in ``make signoff-lp`` on the final chip, and each was seen to fail on 
      - within 4 ps of sign-off; +0.478 ns setup and +0.118 ns hold with fill
    * - Power tables (``lp-power-table``)
      - add up to sign-off's ``power_mw``; 12 bad reports fail
+   * - Valid tags after a flush (``lp-flush``), added after the release commit
+     - clear after every flush in both runs; mutants 97 and 106 fail
 
 Against the 1.1 RTL, the proof of the final netlist finds differences at the pins of the accumulator memories (``B_ADDR``), which gated registers drive and which hold in cycles without a bucket where those of 1.1 load. The memories are compared at their pins, so no proof against 1.1 can hold, and the locked bench, which passes on the 1.2 RTL and on the final netlist, shows the function at the ports.
 
@@ -400,4 +402,3 @@ Not checked
 - Glitch power: the activity comes from a run without cell delays.
 - Scan capture: there are no capture-mode constraints, as in 1.0 and 1.1.
 - The leaf gates' test enables are covered by the scan shift simulation alone; the enable check reads the functional workload.
-- Mutants 97 and 106, which hold an enable open during a flush.
