@@ -30,3 +30,16 @@ The read registers beside the accumulator macros must load after an idle-bank re
 The other read registers beside the macros already had an enable for their own flow in release 1.1 and are unchanged: `template_q` (`wait_valid`) and `host_rdata` (`host_read`) of the correlator, `entry_q` (`scale_valid`) and `host_rdata` of the fit, `host_rdata` of the snapshot (`host_reading`), and `stream_data` and `host_rdata` of the accumulator. `bkt_word` and `bkt_meta` of run control load on every popped word, which serves both the pipeline and the snapshot.
 
 Small groups of control flops that load on every cycle are left as they are: `write_bank` of the accumulator, its `idle1_*` and `idle2_*` bank and stream tags (three flops a stage) and `drain_ack_bank` of the register file. A leaf gate drives about eight flops, so a gate on one to three of them would cost more clock power than it saves.
+
+## Flow scripts
+
+The scripts of releases 1.0 and 1.1 stay as released, so the stages of 1.2 that differ have scripts of their own here, and the other stages run the released scripts on the 1.2 build (lp/lp.mk).
+
+| Script | Stage | What differs from 1.0 |
+| --- | --- | --- |
+| floorplan.tcl | floorplan | takes the outline of 1.1 instead of sizing the core from the netlist, and ties every leaf gate's test enable to scan_en |
+| cts.tcl | clock tree | regroups the leaf gates by place (leaf_gates.tcl), takes the tck buffers of placement off, balances the regions on their registers through the leaf gates (clock_walk.tcl), builds the trees without sg13g2_buf_16 |
+| recover.tcl | after routing | gives setup slack above 0.2 ns at slow to smaller cells and routes the changes |
+| clock_report.tcl, check_clock.py, trunk_doc.py | clock report | walk through the leaf gates to the registers and list the gate pins apart |
+| check_enables.py, enable_activity.py | own check | count the clock edges of every leaf gate in the workload window |
+| flush_check.sv, flush_unit_tb.sv, check_flush.py | own check | valid tags clear after every flush |
