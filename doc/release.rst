@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Kloof-BBM is a new implementation of the release 1.1 function that takes 77.1 mW on the sustained workload against 83.9 mW, with the same ports, registers, behaviour, pads, outline and macro places. The release commit is 5704d14. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds releases 1.0, 1.1 and 1.2 and runs the three sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of all three. The release run gave ``SIGNOFF PASS bbm_chip: 29 passed``, ``SIGNOFF PASS bbm_chip_eco1: 30 passed`` and ``SIGNOFF PASS bbm_chip_lp: 29 passed`` with the recorded figures compared and every own check passing, and is recorded in runs/release_1.2.rst.
+
+What changes
+~~~~~~~~~~~~
+
+The data registers of the datapath pipelines load only with a bucket, on an enable from their stage's valid tag (lp/rtl.patch), and the registers with enables on the core clock get clock gates: 676 leaf gates below the regional gates, each driving up to eight registers, directly or through one buffer. The clock tree is built anew for power without its largest buffers, and spare setup slack after routing goes to smaller cells. Nothing that you connect changes, and the behaviour at the ports is that of release 1.1, as the locked bench shows on the RTL and on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sustained workload, typical corner
+     - 1.1
+     - 1.2
+   * - Total
+     - 83.941 mW
+     - 77.059 mW
+   * - Registers
+     - 28.670 mW
+     - 21.145 mW
+   * - Clock buffers and gates
+     - 11.729 mW
+     - 12.510 mW
+   * - Macros and pads
+     - 33.854 mW
+     - 33.850 mW
+   * - Other logic and data buffers
+     - 9.689 mW
+     - 9.553 mW
+
+The measures and their gains are in runs/lp_power.rst.
+
+What you receive
+~~~~~~~~~~~~~~~~
+
+The views of release 1.2, as those of release 1.0 below, written from the 1.2 chip into ``build/handoff_1.2/``, with ``power.rst`` beside them, the power of 1.1 and 1.2 side by side. The trunk with its leaf gates is doc/trunk_1.2.rst. Use the 1.2 views as a set: the placement, routing and clock latencies differ from those of 1.1.
+
+What it meets
+~~~~~~~~~~~~~
+
+Every target of the specification is met, and the power goal of the release, at most 78.0 mW, with 0.94 mW to spare. The worst setup slack is +0.471 ns (``func``, slow corner), +0.478 ns with the estimated coupling of the fill, and the worst hold slack +0.109 ns (fast corner). The core clock's insertion is 2.896 ns and its skew 0.521 ns at slow, and the idle standard-cell power is 8.71% of full load.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items are listed in the README, among them the limit of header bit 5 for an extra word in the last turn of a period, which stands as in 1.1. tb/ and signoff/ hold no pending row.
+
 Release 1.1
 -----------
 

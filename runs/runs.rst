@@ -132,3 +132,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 617,810
+   * - Release run 1.2, clean checkout, --release, SIGNOFF PASS for all three configurations (runs/release_1.2.rst)
+     - 5704d14
+     - 1.0, ECO 1 and 1.2 filled GDS, sign-offs, hand-off views of all three
+     - +0.471 (1.2)
+     - 0.000
+     - +0.109 (fast, 1.2)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 617,810 (1.2)
