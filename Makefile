@@ -179,3 +179,5 @@ include tests/handoff/handoff.mk
 include tb/bench.mk
 include eco/eco.mk
 include lp/lp.mk
+include sp/sp.mk
+include sp/spares_check.mk
