@@ -187,71 +187,103 @@ Marker windows in release 1.1. Release 1.1 (ECO 1) judges markers in windows cen
 - Each error sets ``MARK_ERR``, and sets bit 5 of the header of the period that holds the bucket on which it is seen. At a period end, bucket 255 belongs to the period that it ends and bucket 0 to the next one. The chip stays aligned, the bucket count goes on and the period in progress continues. Bit 5 of a header therefore means that a turn of the period may hold buckets shifted by one.
 - Errors in two windows in a row make the chip unaligned at the bucket on which the second window's error is seen. That word is dropped, and the rules of release 1.0 follow: buckets are discarded up to the next marker, ``BROKEN`` sets in ``ACCUMULATE``, and the run goes to ``FILL`` at the realigning marker if ``RUN`` is set there.
 
+Release 1.2 has the function of release 1.1, so what this section says of release 1.1 holds for release 1.2 as well.
+
+Header bit 5 in release 1.3. Release 1.3 (ECO 2) keeps the windows of release 1.1 and adds one rule: the wrap that ends period P and carries no marker on bucket 0 sets bit 5 in the header of P as well as in that of P+1. This holds at every period end, also the one at which a stopped run goes to ``EMPTY``. A word inserted in the last turn of P shifts the later buckets of that turn, while its only signs, the missing marker on bucket 0 and the late one on bucket 1, are seen in P+1. In release 1.3, bit 5 of a header therefore means that a turn of the period may hold buckets shifted by one, or that the wrap that ended the period had no marker. Everything else stays as in release 1.1: alignment, windows, ``MARK_ERR``, run states, the swap, ports, registers and addresses.
+
 In the table, the marker due on bucket 0 of turn k is moved or missing. Where the case lies across a period end, the wrap of turn k ends period P and starts period P+1. A lost word is one digitizer word that never reaches the core in turn k-1, so every later marker comes one bucket early until the chip realigns. An extra word does the opposite.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 19 25 28 28
 
    * - Case
      - Release 1.0
      - Release 1.1
+     - Release 1.3
    * - Marker on bucket 255 of turn k-1 once
      - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, realigned on the marker of turn k+1, period broken.
      - One error of window k, seen on bucket 255 and on bucket 0. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P and in P+1.
+     - As in release 1.1.
    * - Marker on bucket 1 once
      - One error in turn k. ``MARK_ERR``, the period goes on.
      - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+     - As in release 1.1, except that across a period end bit 5 is set in P and in P+1.
    * - Marker on bucket 2 once
      - As on bucket 1.
      - One error of window k (bucket 2 belongs to the window before it). As on bucket 1.
+     - As on bucket 1.
    * - Marker on bucket 254 of turn k-1 once
      - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, period broken.
      - One error of window k (bucket 254 belongs to the window after it), seen on bucket 254 and on bucket 0. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P and in P+1.
+     - As in release 1.1.
    * - Marker missing once
      - One error in turn k. ``MARK_ERR``, the period goes on.
      - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+     - As in release 1.1, except that across a period end bit 5 is set in P and in P+1.
    * - Marker missing, stray marker on bucket 100 of turn k
      - One error in turn k. ``MARK_ERR``, the period goes on.
      - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 only.
+     - As in release 1.1, except that across a period end bit 5 is set in P and in P+1.
    * - Two markers in one window (buckets 0 and 1 of turn k, or 255 of turn k-1 and 0 of turn k)
      - One error, in turn k or in turn k-1. ``MARK_ERR``, the period goes on.
      - One error of window k. ``MARK_ERR``, the period goes on. Across a period end, bit 5 is set in P+1 for the marker on bucket 1, in P for the marker on bucket 255.
+     - As in release 1.1, since bucket 0 carries its marker.
    * - Marker that stays one bucket early (a lost word in turn k-1)
      - Unaligned at bucket 0 of turn k. Realigned on the second early marker, which ends turn k, so the chip counts from there.
      - Error of window k. The second early marker, on bucket 255 of turn k, is the error of window k+1: unaligned there, and the marker is dropped. Realigned on the third early marker, one turn later than in release 1.0. In ``ACCUMULATE``, ``BROKEN`` sets.
+     - As in release 1.1.
    * - Marker that stays one bucket late (an extra word in turn k-1)
      - Error of turn k on buckets 0 and 1. Unaligned at bucket 0 of turn k+1, whose word is dropped, and realigned on the next word, the second late marker.
      - The same, with errors of windows k and k+1.
+     - As in release 1.1. Where the wrap of turn k ends P, bit 5 is set in P as well (an extra word in the last turn of a period).
    * - Lost word in the last turn of a running period
      - Unaligned at the bucket 0 that would end P. P is broken and starts again in the same bank, and no frame is sent for it.
      - P ends at the wrap with bit 5 set and is drained. P+1 starts with bit 5 set, is broken at the second early marker, and starts again after the realignment on the third.
+     - As in release 1.1. The error on bucket 255 already sets bit 5 of P.
    * - Lost word in the last turn of a stopped run (``RUN`` cleared)
      - Unaligned at the bucket 0 that would end P. P is broken and never drained, and the chip goes to ``IDLE`` at the realignment.
      - P ends at the wrap with bit 5 set and is drained. ``EMPTY`` follows, unaligned at the second early marker (``BROKEN`` stays clear outside ``ACCUMULATE``), and ``IDLE`` at the realignment on the third.
+     - As in release 1.1.
 
    * - Marker missing, stray marker on bucket 200 of turn k
      - One error in turn k. ``MARK_ERR``, the period goes on.
      - Errors of window k (bucket 0) and window k+1 (bucket 200). Unaligned at bucket 200, realigned on the marker of turn k+1. In ``ACCUMULATE``, ``BROKEN`` sets and the period starts again.
+     - As in release 1.1. Across a period end, P is drained with bit 5 set, and P+1 is the period that is broken and starts again.
    * - Stray marker on bucket 200 of turn k-1, marker of turn k missing
      - Errors in turns k-1 and k. Unaligned at bucket 0 of turn k, realigned on the marker of turn k+1, period broken.
      - One error of window k. ``MARK_ERR``, the period goes on.
+     - As in release 1.1. Across a period end, bit 5 is set in P, which holds bucket 200, and in P+1.
    * - Lost word in the last turn of a stopped run, ``RUN`` set again before the third early marker
      - ``RUN`` is sampled at the realignment: ``FILL`` there.
      - ``STATE`` stays ``EMPTY`` while the chip is unaligned, and the realigning marker ends ``EMPTY`` as a wrap does, so the chip goes to ``IDLE`` there whatever ``RUN`` is. ``FILL`` follows at the next wrap, one turn later than a realignment from ``ACCUMULATE``.
+     - As in release 1.1.
    * - Lost word in the ``FILL`` turn
      - Unaligned at the bucket 0 that would end ``FILL`` (``BROKEN`` stays clear), realigned on the second early marker, ``FILL`` again, and the first period starts after it.
      - The wrap ends ``FILL`` and the first period starts with bit 5 set. The second early marker, at the end of its first turn, breaks it (``BROKEN``), and it starts again after the realignment on the third, with header bit 6 set.
+     - As in release 1.1.
    * - Lost word in the ``IDLE`` turn before ``FILL``
      - Unaligned at the bucket 0 that would start ``FILL``, realigned on the second early marker, ``FILL`` there.
      - ``FILL`` starts at the wrap, the second early marker ends it unaligned (``BROKEN`` stays clear), and ``FILL`` starts again at the realignment on the third. The first period starts one turn later than in release 1.0.
+     - As in release 1.1.
    * - Extra word in the last turn of a period
      - The missing marker on bucket 0 and the marker on bucket 1 are seen in P+1. P is drained with bit 5 clear, although its buckets after the extra word are shifted by one. The late marker of the next turn breaks P+1.
      - The same.
+     - P ends at the wrap with bit 5 set and is drained. P+1 starts with bit 5 set and is broken by the late marker of the next turn, as in release 1.1.
+   * - Extra word in the last turn of a stopped run (``RUN`` cleared)
+     - P is drained with bit 5 clear and ``EMPTY`` follows. Unaligned at the next bucket 0, whose word is dropped (``BROKEN`` stays clear outside ``ACCUMULATE``), and ``IDLE`` at the realignment on the late marker.
+     - The same.
+     - P is drained with bit 5 set, then as in release 1.1. The first period of the next run has bits 5 and 6 clear.
+   * - Extra word in the last turn of a period, word lost in turn k before bucket 255
+     - Errors in turn k on buckets 0 and 1, and the marker of turn k+1 is in place again. ``MARK_ERR``, P+1 goes on with bit 5 set, and P is drained with bit 5 clear.
+     - One error of window k. As in release 1.0.
+     - P and P+1 are both drained with bit 5 set.
 
 Each single case in the table keeps the chip aligned in release 1.1 when the windows before and after it hold no error. A lost word and an extra word in the same turn raise no marker error.
 
-Header bit 5 does not cover every slipped word. A word lost in the last turn of a period shows on bucket 255, which belongs to that period, so its header has bit 5 set. An extra word there shows only on bucket 0 of the next turn, which belongs to the next period, so the header of the period that holds the shifted buckets has bit 5 clear in both releases. If bit 5 is set in a period and ``BROKEN`` sets during its first turn, treat the period before it as suspect too.
+In releases 1.0 to 1.2, header bit 5 does not cover every slipped word. A word lost in the last turn of a period shows on bucket 255, which belongs to that period, so its header has bit 5 set. An extra word there shows only on bucket 0 of the next turn, which belongs to the next period, so the header of the period that holds the shifted buckets has bit 5 clear. If bit 5 is set in a period and ``BROKEN`` sets during its first turn, treat the period before it as suspect too.
+
+Release 1.3 closes this gap, because the wrap without its marker flags the period that it ends, and you need not treat the period before a flagged one as suspect. What is left is a wrap whose marker is missing or late although no word slipped, such as a marker bit dropped only at a period end. It sets bit 5 of P as well as of P+1, although the buckets of P are all in place, which is conservative. As in every release, a lost and an extra word in the same turn raise no marker error, so the buckets between them are shifted with bit 5 clear.
 
 Run states. ``CONTROL.RUN`` and ``CONTROL.N`` are sampled at each wrap. ``FILL`` and ``EMPTY`` last exactly one turn while the chip stays aligned.
 
@@ -520,7 +552,7 @@ The stream sends each bank that is due while ``STREAM_EN`` is set, as one frame 
    * - 0
      - 0xB5
    * - 1
-     - bit 7 bank, bit 6 the period was restarted after a loss of alignment in the same run (a run start clears it), bit 5 a marker error seen on a bucket of the period (release 1.0: from the period's first wrap to its last turn), bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
+     - bit 7 bank, bit 6 the period was restarted after a loss of alignment in the same run (a run start clears it), bit 5 a marker error seen on a bucket of the period (release 1.0: from the period's first wrap to its last turn; release 1.3: also the wrap that ends the period, if it has no marker), bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
    * - 2, 3
      - ``TURNS`` at the period's first turn, high byte first
    * - 4 + 8b to 11 + 8b
