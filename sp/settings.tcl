@@ -43,9 +43,10 @@ set spare_tie_fanout 7
 # Spare flip-flops
 # One flip-flop with reset goes into each of the islands with the most control registers within
 # reach. It takes the clock branch of the nearest core registers, so that it never stops while the
-# logic around it runs.
+# logic around it runs, and joins a leaf net of that branch that has room for one more load.
 set spare_flop_master sg13g2_dfrbp_1
 set spare_flop_count 20
 set spare_flop_units {run_control regfile host_bridge spi_slave snapshot stream_tx rx_fifo accumulator}
 set spare_flop_neighbours 8
 set spare_branch_gates {u_gate_fe u_gate_aon u_gate_corr u_gate_ctl u_gate_acc}
+set spare_leaf_fanout 8

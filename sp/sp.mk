@@ -1,7 +1,7 @@
 # Release 1.3 base: release 1.2 laid out anew with spare-cell islands
 # The synthesis, floorplan and placement of release 1.2 are taken as they are. The islands go in
 # after its global placement, and the clock tree, routing, recovery and the final stages are run
-# anew with the scripts of release 1.2.
+# anew with the scripts of release 1.2, with one stage of its own after the tree.
 
 SP_DIR := $(BUILD)/sp
 SP_CONFIG := signoff/bbm_chip_sp.toml
@@ -30,16 +30,30 @@ sp-cts: $(SP_CTS_DB)
 $(SP_CTS_DB): $(SP_SPARES_DB) FORCE
 	$(call stage,$(SP_CTS_DIR),$(SP_SPARES_DB) $(FUNC_SDC) $(SHIFT_SDC) lp/cts.tcl $(LP_BACKEND_SHARED),$(SP_CTS_DB) $(SP_CTS_DIR)/cts.def,$(SP_CTS_RUN))
 
+# Spare flip-flops on their branches, scan enable nets over the fanout of the tree, and the test
+# clock selects on the test_mode net
+SP_POST_CTS_DIR := $(SP_DIR)/post_cts
+SP_POST_CTS_DB := $(SP_POST_CTS_DIR)/post_cts.odb
+SP_POST_CTS_RUN := env BBM_IN=$(SP_CTS_DB) BBM_SDC=$(FUNC_SDC) BBM_SPARES=$(SP_SPARES_DIR) BBM_OUT=$(SP_POST_CTS_DIR) BBM_THREADS=$(THREADS) \
+  $(PNR) -exit sp/post_cts.tcl
+
+.PHONY: sp-post-cts
+
+sp-post-cts: $(SP_POST_CTS_DB)
+
+$(SP_POST_CTS_DB): $(SP_CTS_DB) FORCE
+	$(call stage,$(SP_POST_CTS_DIR),$(SP_CTS_DB) $(FUNC_SDC) $(SP_SPARES_DIR)/islands.tsv sp/post_cts.tcl $(SP_SHARED) tools/tools.mk,$(SP_POST_CTS_DB) $(SP_POST_CTS_DIR)/post_cts.def $(SP_POST_CTS_DIR)/spare_clocks.tsv,$(SP_POST_CTS_RUN))
+
 # Routing, as for 1.0
 SP_ROUTE_DIR := $(SP_DIR)/route
 SP_ROUTE_DB := $(SP_ROUTE_DIR)/route.odb
-SP_ROUTE_RUN := env BBM_IN=$(SP_CTS_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(SP_ROUTE_DIR) \
+SP_ROUTE_RUN := env BBM_IN=$(SP_POST_CTS_DB) BBM_SDC=$(FUNC_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(SP_ROUTE_DIR) \
   BBM_THREADS=$(THREADS) $(PNR) -exit flow/route.tcl
 
 sp-route: $(SP_ROUTE_DB)
 
-$(SP_ROUTE_DB): $(SP_CTS_DB) FORCE
-	$(call stage,$(SP_ROUTE_DIR),$(SP_CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(BACKEND_SHARED),$(SP_ROUTE_DB) $(SP_ROUTE_DIR)/route.def,$(SP_ROUTE_RUN))
+$(SP_ROUTE_DB): $(SP_POST_CTS_DB) FORCE
+	$(call stage,$(SP_ROUTE_DIR),$(SP_POST_CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(BACKEND_SHARED),$(SP_ROUTE_DB) $(SP_ROUTE_DIR)/route.def,$(SP_ROUTE_RUN))
 
 # Power recovery, as for 1.2
 SP_RECOVER_DIR := $(SP_DIR)/recover

@@ -440,8 +440,6 @@ foreach island $islands {
       if {$branch eq {}} {
         error "spares: no core register near island $number"
       }
-      set gate [$block findInst u_core.$branch.u_cell]
-      [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
       [$inst findITerm RESET_B] connect $high_net
       [$inst findITerm D] connect [lindex $low_nets [expr {$low_loads / $spare_tie_fanout}]]
       incr low_loads
@@ -455,7 +453,9 @@ foreach island $islands {
   }
 
   # Keep the spare logic, ties and nets from optimisation
-  # The flip-flop stays free for the tree builder, which stops on a cell kept from optimisation.
+  # The flip-flop's clock is joined to its branch after the tree is built (sp/post_cts.tcl). As a
+  # sink of the tree builder, the flip-flops reshaped the regional trees enough to break the core
+  # skew target.
   foreach cell $island_cells {
     lassign $cell inst kind master role x y
     if {$role ne "flop"} {
