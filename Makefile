@@ -181,3 +181,7 @@ include eco/eco.mk
 include lp/lp.mk
 include sp/sp.mk
 include sp/spares_check.mk
+include eco2/layout.mk
+include eco/eco2.mk
+include sp/checks.mk
+include eco2/masks.mk
