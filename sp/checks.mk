@@ -81,3 +81,25 @@ sp-check-spares-sp: $(SP_FINAL_DB)
 sp-check-spares-eco2: $(ECO2_FINAL_DB)
 	$(MAKE) sp-check-spares SP_FINAL_DEF=$(ECO2_FINAL_DEF) SP_CHECK_DIR=$(ECO2_LAYOUT_DIR)/check \
 	  SP_CHECK_SPARES="$(SP_CHECK_SPARES) --used $$(awk -F'\t' '$$1 == "spare" { print $$2 }' $(ECO2_ROUTE_DIR)/patch.tsv | paste -sd,)"
+
+# Power by group, unit, register class and clock domain, 1.2 against the base, from the sign-off runs
+.PHONY: sp-power-table signoff-sp signoff-eco2
+
+sp-power-table:
+	python3 flow/power_table.py $(BUILD)/signoff/bbm_chip_lp/power/instances.tsv $(LP_FINAL_NETLIST) \
+	  --after $(BUILD)/signoff/bbm_chip_sp/power/instances.tsv $(SP_FINAL_NETLIST) --out $(SP_DIR)/power_table
+
+# Whole sign-off of the base, then its own checks
+signoff-sp: sp
+	$(MAKE) sp-checks
+	status=0; signoff run $(SP_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) sp-netlist-checks sp-bench-checks sp-paths-checks && \
+	exit $$status
+
+# Whole sign-off of the chip with ECO 2, then its own checks
+signoff-eco2: eco2
+	$(MAKE) eco2-model eco2-bench-bad eco2-equiv-bad eco2-paths eco2-paths-bad eco2-checks \
+	  masks masks-changes masks-bad masks-changes-bad
+	status=0; signoff run signoff/bbm_chip_eco2.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco2-netlist-checks eco2-bench-checks eco2-paths-checks && \
+	exit $$status
