@@ -149,11 +149,11 @@ python-packages:
 	@python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
 	@python3 -c 'import pytest; print("python-packages: pytest", pytest.__version__)'
 
-# Whole sign-off of the release, of ECO 1 and of release 1.2 from the routed chips, then the
-# project's own checks
+# Whole sign-off of the release, of ECO 1, of release 1.2, of the base of 1.3 and of ECO 2 from
+# the routed chips, then the project's own checks
 # The own clock and layout checks come first, since they take seconds. The checks of the netlist
-# run after a failed sign-off as well, and make then stops with its code. The sign-offs of ECO 1 and
-# 1.2 run after the release's, whatever that gave. SIGNOFF_FLAGS passes --record or --release to
+# run after a failed sign-off as well, and make then stops with its code. The other sign-offs
+# run after the release's, whatever that gave. SIGNOFF_FLAGS passes --record or --release to
 # the sign-off command.
 SIGNOFF_FLAGS ?=
 
@@ -164,6 +164,8 @@ signoff: python-packages gds extract clock-report
 	$(MAKE) bench-checks worst-paths worst-paths-bad fill-coupling fill-coupling-bad || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) signoff-sp || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 clean: clean-backend
@@ -185,3 +187,4 @@ include eco2/layout.mk
 include eco/eco2.mk
 include sp/checks.mk
 include eco2/masks.mk
+include eco2/handoff.mk

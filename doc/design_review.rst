@@ -318,3 +318,60 @@ The power recovery of release 1.2 was reviewed against the requirements, the 1.1
      - low
      - Synthesis names the core-clock units alone and leaves out the launch registers, so dco, sclk and ``str_launch`` keep their trees. The estimate counts per-bucket registers at a quarter.
      - The inferred gates by clock domain in the power record; the dco capture skew in the clock report
+
+Release 1.3
+-----------
+
+The base with spare cells and ECO 2 were reviewed against the requirements, the specification of run control, the run-control RTL of release 1.2 and the ECO 1 scripts before the spares were placed. Rows 28 to 31 keep the numbers of that review. Rows 32 to 35 were found while the base and the ECO were laid out and while the patch was read against the netlist.
+
+The patch was read against the base's netlist before it was bound to a spare. ``ended_mark_error`` loads through a hold multiplexer (an ``sg13g2_a22oi_1`` and an inverter) whose select is the period end, so the OR gate goes in front of the multiplexer's data pin that ``period_mark_error`` drives, and the register, its select and its scan path stay as they are. ``marker_wrong`` is the D input of ``mark_error``, which loads on every cycle, so the gate takes its second input from that net. The proof of the final netlist against the patched RTL confirms both readings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - The ECO connects a spare OR2's open output to the header register's input with the grid's layers frozen. The grid's rails and every cell pin are on Metal1, so the new vias and each input leaving its tie net change Metal1 and the frozen check fails. A router that moves nets the patch did not touch fails on any frozen layer.
+     - high
+     - The ECO's masks run from Metal1 to the highest layer that its routing changes, and only the layers above are frozen, named one by one. Every net that the patch leaves alone is held as special wiring while the changed nets are routed, and only their wiring is spliced into the base's DEF.
+     - Sign-off ``frozen`` of ``bbm_chip_eco2`` (``base_layers``, TopVia1, TopMetal1, TopVia2, TopMetal2); the mask list (``make masks``); ``nets_rerouted`` against its goal of 5
+   * - 29
+     - Every spare cell fixed and kept from optimisation, flip-flops included, stops the tree builder on the flip-flops, so the base gets no tree.
+     - high
+     - The logic spares, ties and diodes are kept from optimisation. The flip-flops stay free until the tree is built and are then joined to it and kept (row 32). A check by name on the final database shows that no spare was resized, moved or removed.
+     - The base's clock report with the flip-flops among the sinks; ``make sp-check-spares`` and ``sp-check-spares-bad``
+   * - 30
+     - ECO 2 made with the ECO 1 scripts destroys and creates cells of the synthesized types, sweeps dead cells, removes fill cells around new ones and adds diodes, each a change of the base layers. ECO 1's own patch needed types and counts that no island holds.
+     - medium
+     - The patch's one gate is bound to the spare OR2 of the island nearest to the multiplexer. No cell is created, destroyed, resized or moved, and fill cells stay. Antennas are mended by layer changes in the router, which needed no diode.
+     - ECO record: the patch table; sign-off ``frozen`` and the goals of no cell added, removed, resized or moved
+   * - 31
+     - A spare flip-flop beside run control clocked below the correlator's regional gate sees a frozen bit in ``IDLE`` with beam, while run control judges markers on the ungated branch.
+     - medium
+     - A spare flip-flop takes the branch of the majority of its eight nearest core registers: the ungated branch among always-on logic, its region's gate elsewhere. The four flip-flops beside run control and the FIFO's read side are on the ungated branch.
+     - The spare table of the base; ``make sp-check-spares`` (case ``flop_other_branch``)
+   * - 32
+     - As sinks of the tree builder, the 20 spare flip-flops reshaped the regional trees. With the same placement the front-end registers' mean arrival at the tree stage rose from 2.34 to 2.73 ns, and the routed base's core skew came to 0.636 ns, over the 0.6 ns target. Joining them at the inputs of the nearest leaf gates instead made them a leaf gate's delay early, 0.766 ns.
+     - high
+     - The flip-flops are joined after the tree to the leaf net of the nearest register of their branch with no leaf gate before it, where the net has room for one more load. The core skew is then 0.545 ns. Where a branch has few ungated registers, the leaf net runs far, up to 371 um.
+     - ``make sp-check-clock``; ``build/sp/post_cts/spare_clocks.tsv``
+   * - 33
+     - ``marker_wrong`` has wiring on Metal5. The router lays a net with wiring above its top layer anew, and cannot keep that wiring while it adds a pin, so an ECO routed on Metal2 to Metal4 still changes Metal5 and Via4.
+     - medium
+     - Metal5 and Via4 are ECO masks, and the frozen layers are the top metals and their vias. A route that keeps the Metal5 wiring and taps it needs a pin that the held wiring does not cover, which the router refused.
+     - Sign-off ``frozen`` layers; the mask list
+   * - 34
+     - Setup repair after the tree left 26 scan enable nets of the base with 9 to 14 loads, over the eight of the tree, and the four test clock selects behind the inverter pair that synthesis puts on ``test_mode``, which the scan trace does not follow. In release 1.2 repair happened to leave neither.
+     - medium
+     - A stage after the tree hands the loads beyond eight to a buffer beside them and puts the selects on the buffered ``test_mode`` net. Both are logic-preserving and proved by the sign-off equivalence.
+     - ``make sp-check-floorplan``, ``sp-netlist-checks`` (scan shift)
+   * - 35
+     - The new gate lengthens the path into the header register, and its wires the paths from ``marker_wrong`` and ``period_mark_error``.
+     - low
+     - The header path keeps 3.194 ns of setup slack at slow, and the enable and swap paths are unchanged (``make eco2-paths``).
+     - ``make eco2-paths``, ``eco2-paths-bad``
