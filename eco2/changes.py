@@ -228,8 +228,9 @@ def main():
     lines += ["", "## Masks", "",
               f"Masks changed: {', '.join(mask_names) if mask_names else 'none'}.", ""]
     if unlisted:
-        lines += [f"The changed wiring lies on {', '.join(unlisted)}, which the stream comparison does not list "
-                  f"as changed, so the stream may not be the one of this database.", ""]
+        lines += [f"The changed wiring also has shapes on {', '.join(unlisted)}, which the stream comparison finds "
+                  f"unchanged: each of those shapes lies within a shape of the same layer that both streams draw, "
+                  f"such as the cell pins that the changed vias land on.", ""]
     lines += ["| GDS layer | Name | Kind | XOR polygons | XOR area (um2) | Texts |", "| --- | --- | --- | --- | --- | --- |"]
     for row in mask_layers:
         if row.get("status") == "changed":

@@ -141,3 +141,11 @@ eco2-equiv-bad: eco2-equiv
 	  echo "eco2-equiv-bad: the ECO chip differs from the 1.2 RTL as it must:"; \
 	  grep -m 3 "Verdict\|equiv: FAIL\|ended_mark_error" $(ECO2_EQUIV_DIR)/against_1.2.log; \
 	fi
+
+# Pictures of the base with its islands and of the ECO's changes, from the streams before fill
+.PHONY: eco2-pictures
+
+eco2-pictures: $(ECO2_MERGED_GDS) $(SP_MERGED_GDS)
+	$(GDS_PYTHON) eco2/picture.py $(SP_MERGED_GDS) $(SP_DIR)/islands.png --islands $(SP_SPARES_DIR)/islands.tsv --size 1000
+	$(GDS_PYTHON) eco2/picture.py $(ECO2_MERGED_GDS) $(ECO2_LAYOUT_DIR)/changes.png --islands $(SP_SPARES_DIR)/islands.tsv \
+	  --changes $(MASKS_OUT)/xor.gds --zoom 40 --size 1000

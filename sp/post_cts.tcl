@@ -135,8 +135,10 @@ proc clock_branch {inst} {
 }
 
 # Join each spare flip-flop to its branch
-# The flip-flop takes the leaf net of the nearest register that hangs on its island's branch with
-# no leaf gate between, where that net has room for one more load.
+# The flip-flop hangs on a copy of the leaf buffer of the nearest register that lies on its island's
+# branch with no leaf gate before it, fed from that buffer's input net where it has room for one more
+# load. The copy stands beside the flip-flop, so the flip-flop sees its neighbours' leaf delay over a
+# short wire. A stub from the register's own leaf net ran up to 371 um and broke the clock slew limit.
 set ungated {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -161,7 +163,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set joins [open [file join $::env(BBM_OUT) spare_clocks.tsv] w]
-puts $joins [join {flop branch net register distance_um} \t]
+puts $joins [join {flop branch net buffer register distance_um} \t]
 dict for {island branch} $branches {
   set flop [$block findInst spare_${island}_dff]
   if {$flop eq "NULL"} {
@@ -177,26 +179,44 @@ dict for {island branch} $branches {
   set joined 0
   foreach item [lsort -real -index 0 $near] {
     lassign $item distance register
-    set net [[$register findITerm CLK] getNet]
+    set leaf [[$register findITerm CLK] getNet]
+    set buffer {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq {} || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set upper [[$buffer findITerm A] getNet]
     set loads 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [$upper getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
       }
     }
-    if {$loads < $spare_leaf_fanout} {
-      [$flop findITerm CLK] connect $net
-      $flop setDoNotTouch 1
-      puts $joins [join [list [$flop getName] [string map {u_gate_ {}} $branch] [$net getName] [$register getName] \
-        [format %.1f [microns $distance]]] \t]
-      puts [format "post cts: %s joins %s below %s beside %s, %.1f um away" [$flop getName] [$net getName] $branch \
-        [$register getName] [microns $distance]]
-      set joined 1
-      break
+    if {$loads >= $spare_leaf_fanout} {
+      continue
     }
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_spare_$island]
+    set net [odb::dbNet_create $block clknet_spare_$island]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $upper
+    [$copy findITerm X] connect $net
+    [$flop findITerm CLK] connect $net
+    $copy setLocation $x [expr {$y + [[$flop getMaster] getHeight]}]
+    $copy setPlacementStatus PLACED
+    $flop setDoNotTouch 1
+    puts $joins [join [list [$flop getName] [string map {u_gate_ {}} $branch] [$upper getName] [$buffer getName] \
+      [$register getName] [format %.1f [microns $distance]]] \t]
+    puts [format "post cts: %s on a copy of %s from %s below %s, beside %s %.1f um away" [$flop getName] \
+      [$buffer getName] [$upper getName] $branch [$register getName] [microns $distance]]
+    set joined 1
+    break
   }
   if {!$joined} {
-    error "post cts: no leaf net of $branch has room for [$flop getName]"
+    error "post cts: no leaf buffer of $branch has room for a copy beside [$flop getName]"
   }
 }
 close $joins
