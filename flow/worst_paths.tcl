@@ -33,12 +33,37 @@ proc read_session {mode corner spef} {
 
   # Refuse parasitics that leave more than 1% of the nets bare
   # The nets from the bond pads to the pads have no extracted wire, and some 200 drivers stay
-  # bare for that reason alone.
+  # bare for that reason alone. An output with no net, such as a spare cell's, carries no wire and
+  # is not counted.
   with_output_to_variable text {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
   }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     error "worst paths: cannot read report_parasitic_annotation"
+  }
+  set bare 0
+  set section 0
+  foreach line [split $text \n] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+      set section 1
+      continue
+    }
+    if {[regexp {Found \d+ partially} $line]} {
+      set section 0
+    }
+    set name [string trim $line]
+    if {!$section || $name eq {}} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        continue
+      }
+    }
+    incr bare
   }
   set nets [llength [[ord::get_db_block] getNets]]
   if {$bare > 0.01 * $nets} {
