@@ -3,9 +3,23 @@ Kloof-BBM integration
 
 Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
-Three releases stand (README.rst and doc/release.rst). The views of release 1.0 land in ``build/handoff/``, those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``, and those of release 1.2, a new implementation of 1.1 for power, in ``build/handoff_1.2/``. Everything on this page holds for all three, except where the sections on releases 1.1 and 1.2 say otherwise.
+Three releases stand (README.rst and doc/release.rst), and release 1.3 is signed off and awaits its release run. The views of release 1.0 land in ``build/handoff/``, those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``, those of release 1.2, a new implementation of 1.1 for power, in ``build/handoff_1.2/``, and those of release 1.3, release 1.2 with spare cells and ECO 2, in ``build/handoff_1.3/``. Everything on this page holds for all four, except where the sections on releases 1.1 to 1.3 say otherwise.
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
+
+Release 1.3
+-----------
+
+Release 1.3 is the base of release 1.2 laid out anew with spare cells, with ECO 2 made on it in metal only. Nothing that you connect changes: ports, bond pads and their order, the outline, the keep-out, the pad ring, the supplies, the macro places and both SDC files are those of release 1.2. The base's cells are placed and routed anew from 1.2's placement, so use the 1.3 views as a set. What differs:
+
+- Header bit 5 of a period is also set when the wrap that ends it carries no marker on bucket 0, so an extra word in a period's last turn now flags that period (interface document, Runs, periods and banks).
+- 1,140 spare cells stand in 56 islands over the core, every register within 137 um of one (spare-cell guide). ECO 2 used the OR2 of island i30. The other 55 islands are whole, and island i30 keeps all its other cells: two inverters, two NAND2, two NOR2, the AND2, XOR2, MUX2, AOI21, OAI21, the buffer, both diodes and the flip-flop. ``build/sp/spares/islands.tsv`` gives the centre of every island and ``cells.tsv`` every cell's place and tie nets.
+- The 20 spare flip-flops run on the clock of their neighbours' branch, so they add 0.142 mW. The sustained workload takes 77.1 mW (77.055), as in 1.2.
+- The worst setup slack is +0.379 ns at the stream outputs at slow and the worst hold slack +0.095 ns at fast, against +0.471 and +0.109 ns in 1.2, since the tree and routing are new. The core clock's insertion is 2.997 ns and its skew 0.571 ns at slow with OCV.
+
+``make handoff`` writes the views of 1.3 from the ECO chip into ``build/handoff_1.3/``, with ``masks.txt``, the masks that ECO 2 changes against the base, ``changes.md``, the cells and nets that it changes, and ``power.rst``, the power of the base and of the ECO chip side by side. ECO 2 changes Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. The base layers, Metal1 and TopVia1 to TopMetal2 are those of the base.
+
+To make a later ECO on the spares, start from the base's or the ECO chip's routed, filled database, bind each gate of the patch to a spare of the nearest island of its type, and route only the nets whose pins change against the rest held as fixed wiring (``eco2/eco2.tcl`` does this for ECO 2). A gate whose input net already has eight loads takes the island's buffer. The masks that change are those of the highest layer that the changed nets had or get, and every layer below it to Via1.
 
 Release 1.2
 -----------

@@ -130,13 +130,16 @@ ECO2_EQUIV_ENV = env TOP=$(TOP) LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) SYNTH=$(S
 eco2-equiv: $(ECO2_FINAL_DB) $(ECO2_NETLIST)
 	$(call stage,$(ECO2_EQUIV_DIR)/final,$(LP_EQUIV_INPUTS) $(ECO2_NETLIST) $(ECO2_FINAL_NETLIST),$(ECO2_EQUIV_DIR)/final/result.txt,mkdir -p $(ECO2_EQUIV_DIR)/final/view && python3 tools/synthesis_view.py view $(ECO2_FINAL_NETLIST) $(ECO2_EQUIV_DIR)/final/view/net.v && python3 tools/synthesis_view.py restore $(ECO2_EQUIV_DIR)/final/view/net.v $(ECO2_EQUIV_DIR)/final/view/back.v && cmp <(tr -d ' \t\n' < $(ECO2_EQUIV_DIR)/final/view/back.v) <(tr -d ' \t\n' < $(ECO2_FINAL_NETLIST)) && $(ECO2_EQUIV_ENV) RTL="$(ECO2_RAW_RTL)" tools/equiv.sh $(ECO2_EQUIV_DIR)/final/view/net.v $(ECO2_EQUIV_DIR)/final/proof $(ECO2_RAW_DIR)/hints && cp $(ECO2_EQUIV_DIR)/final/proof/result.txt $(ECO2_EQUIV_DIR)/final/result.txt)
 
-# The ECO chip against the RTL of 1.2 must fail, at the ended period's header
+# The ECO chip against the RTL of 1.2 must be found to differ
+# Only a verdict of NOT-EQUIVALENT counts. The proof ran out of its budget without a verdict at
+# 2,243 s, so the difference rests on the counterexample of the bench: sign-off's gatesim passes the
+# patched bench on the final netlist, and eco2-bench-bad shows the 1.2 RTL failing it.
 eco2-equiv-bad: eco2-equiv
 	@if $(ECO2_EQUIV_ENV) RTL="$(LP_RAW_RTL)" tools/equiv.sh $(ECO2_EQUIV_DIR)/final/view/net.v $(ECO2_EQUIV_DIR)/against_1.2 \
 	    $(LP_RAW_DIR)/hints > $(ECO2_EQUIV_DIR)/against_1.2.log 2>&1; then \
 	  echo "eco2-equiv-bad: the ECO chip passed against the 1.2 RTL, see $(ECO2_EQUIV_DIR)/against_1.2.log"; exit 1; \
-	elif ! grep -q "equiv: FAIL" $(ECO2_EQUIV_DIR)/against_1.2.log; then \
-	  echo "eco2-equiv-bad: the check against the 1.2 RTL did not run, see $(ECO2_EQUIV_DIR)/against_1.2.log"; exit 1; \
+	elif ! grep -q "Verdict: NOT-EQUIVALENT" $(ECO2_EQUIV_DIR)/against_1.2.log; then \
+	  echo "eco2-equiv-bad: the check against the 1.2 RTL found no difference and no equivalence, see $(ECO2_EQUIV_DIR)/against_1.2.log"; exit 1; \
 	else \
 	  echo "eco2-equiv-bad: the ECO chip differs from the 1.2 RTL as it must:"; \
 	  grep -m 3 "Verdict\|equiv: FAIL\|ended_mark_error" $(ECO2_EQUIV_DIR)/against_1.2.log; \

@@ -141,3 +141,21 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 617,810 (1.2)
+   * - Release 1.3 base with spare cells, recorded, SIGNOFF PASS, 77.054 mW (runs/eco2.rst)
+     - d31327d
+     - base filled GDS, sign-off, own checks
+     - +0.379
+     - 0.000
+     - +0.095 (fast)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 630,119
+   * - ECO 2 in metal on the base, recorded, SIGNOFF PASS, frozen base layers and top metals (runs/eco2.rst)
+     - d31327d
+     - ECO filled GDS, sign-off, own checks, mask and change lists
+     - +0.379
+     - 0.000
+     - +0.095 (fast)
+     - n/a (5 nets routed)
+     - 0 (density rules included)
+     - 630,119

@@ -37,6 +37,25 @@ bbm_chip_eco1,setup_slack_ns,0.433303
 bbm_chip_eco1,synth_cells,32527
 bbm_chip_eco1,timed_endpoints,19049
 bbm_chip_eco1,wire_length_um,1.83011e+06
+bbm_chip_eco2,bench_bucket_rate_mhz,99.939
+bbm_chip_eco2,bench_idle_from_ns,1.30652e+06
+bbm_chip_eco2,bench_idle_to_ns,1.32445e+06
+bbm_chip_eco2,bench_power_from_ns,1.35263e+06
+bbm_chip_eco2,bench_power_to_ns,1.43461e+06
+bbm_chip_eco2,cell_area_um2,630119
+bbm_chip_eco2,core_area_um2,2.28397e+06
+bbm_chip_eco2,die_area_um2,5.1076e+06
+bbm_chip_eco2,excepted_endpoints,813
+bbm_chip_eco2,exceptions,23
+bbm_chip_eco2,hold_slack_ns,0.094506
+bbm_chip_eco2,max_delays_ns,7.5
+bbm_chip_eco2,multicycles,3
+bbm_chip_eco2,period_ns,7.505
+bbm_chip_eco2,power_mw,77.055
+bbm_chip_eco2,setup_slack_ns,0.378699
+bbm_chip_eco2,synth_cells,30596
+bbm_chip_eco2,timed_endpoints,20401
+bbm_chip_eco2,wire_length_um,1.84248e+06
 bbm_chip_lp,bench_bucket_rate_mhz,99.939
 bbm_chip_lp,bench_idle_from_ns,1.30652e+06
 bbm_chip_lp,bench_idle_to_ns,1.32445e+06
@@ -56,3 +75,22 @@ bbm_chip_lp,setup_slack_ns,0.470552
 bbm_chip_lp,synth_cells,30635
 bbm_chip_lp,timed_endpoints,20401
 bbm_chip_lp,wire_length_um,1.82666e+06
+bbm_chip_sp,bench_bucket_rate_mhz,99.939
+bbm_chip_sp,bench_idle_from_ns,1.30652e+06
+bbm_chip_sp,bench_idle_to_ns,1.32445e+06
+bbm_chip_sp,bench_power_from_ns,1.35263e+06
+bbm_chip_sp,bench_power_to_ns,1.43461e+06
+bbm_chip_sp,cell_area_um2,630119
+bbm_chip_sp,core_area_um2,2.28397e+06
+bbm_chip_sp,die_area_um2,5.1076e+06
+bbm_chip_sp,excepted_endpoints,813
+bbm_chip_sp,exceptions,23
+bbm_chip_sp,hold_slack_ns,0.094505
+bbm_chip_sp,max_delays_ns,7.5
+bbm_chip_sp,multicycles,3
+bbm_chip_sp,period_ns,7.505
+bbm_chip_sp,power_mw,77.0544
+bbm_chip_sp,setup_slack_ns,0.378702
+bbm_chip_sp,synth_cells,30635
+bbm_chip_sp,timed_endpoints,20401
+bbm_chip_sp,wire_length_um,1.84199e+06
