@@ -358,8 +358,8 @@ The patch was read against the base's netlist before it was bound to a spare. ``
    * - 32
      - As sinks of the tree builder, the 20 spare flip-flops reshaped the regional trees. With the same placement the front-end registers' mean arrival at the tree stage rose from 2.34 to 2.73 ns, and the routed base's core skew came to 0.636 ns, over the 0.6 ns target. Joining them at the inputs of the nearest leaf gates instead made them a leaf gate's delay early, 0.766 ns.
      - high
-     - The flip-flops are joined after the tree to the leaf net of the nearest register of their branch with no leaf gate before it, where the net has room for one more load. The core skew is then 0.545 ns. Where a branch has few ungated registers, the leaf net runs far, up to 371 um.
-     - ``make sp-check-clock``; ``build/sp/post_cts/spare_clocks.tsv``
+     - The flip-flops are joined after the tree. Each hangs on a copy of the leaf buffer of the nearest register of its branch with no leaf gate before it, placed beside the flip-flop and fed from that buffer's input net. A stub from the register's own leaf net kept the skew at 0.545 ns but ran up to 371 um and broke sign-off's clock-pin slew limit (180 ps at typical on eight pins). With the copies the core skew is 0.571 ns and the slew 129 ps.
+     - ``make sp-check-clock``; sign-off ``clocks``; ``build/sp/post_cts/spare_clocks.tsv``
    * - 33
      - ``marker_wrong`` has wiring on Metal5. The router lays a net with wiring above its top layer anew, and cannot keep that wiring while it adds a pin, so an ECO routed on Metal2 to Metal4 still changes Metal5 and Via4.
      - medium

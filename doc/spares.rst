@@ -78,9 +78,9 @@ Spare flip-flops
 
 The 20 islands with the most registers of run control, the register file, the host bridge, the SPI bridge, the snapshot, the stream transmitter, the receive FIFO and the accumulator within 150 um take a flip-flop with reset. Its D input is tied low, its reset is held inactive by the island's ``sg13g2_tiehi`` and it is on no scan chain.
 
-A spare flip-flop takes the clock branch of the eight core registers nearest to its island, by majority: the ungated branch among always-on logic (run control, the FIFO's read side, the synchronizers), the branch of its region's gate elsewhere. An ECO register then never stops while the logic that it serves runs. On that branch it joins the leaf net of the nearest register that has no leaf clock gate before it and fewer than eight loads, after the clock tree is built (``sp/post_cts.tcl``), and it is then kept from optimisation. ``build/sp/post_cts/spare_clocks.tsv`` lists the net of each.
+A spare flip-flop takes the clock branch of the eight core registers nearest to its island, by majority: the ungated branch among always-on logic (run control, the FIFO's read side, the synchronizers), the branch of its region's gate elsewhere. An ECO register then never stops while the logic that it serves runs. After the clock tree is built (``sp/post_cts.tcl``), the flip-flop hangs on a copy of the leaf buffer of the nearest register of that branch with no leaf clock gate before it, placed beside the flip-flop and fed from that buffer's input net, and it is then kept from optimisation. It sees the leaf delay of that register over a short wire. ``build/sp/post_cts/spare_clocks.tsv`` lists the buffer and net of each.
 
-The flip-flops are not sinks of the tree builder. Placed as sinks, the 20 flip-flops reshaped the regional trees: with the same placement, the mean arrival of the front-end registers at the tree stage was 2.73 ns with them and 2.34 ns without, and the core skew of the routed base came to 0.636 ns, over the 0.6 ns target. Joined after the tree, the core skew is 0.545 ns and the insertion 2.980 ns at slow with OCV. Where its branch has few ungated registers nearby, a flip-flop's leaf net runs far to it: 371 um for the flip-flop of island ``i42``.
+The flip-flops are not sinks of the tree builder. Placed as sinks, the 20 flip-flops reshaped the regional trees: with the same placement, the mean arrival of the front-end registers at the tree stage was 2.73 ns with them and 2.34 ns without, and the core skew of the routed base came to 0.636 ns, over the 0.6 ns target. Joined to the nearest ungated register's leaf net itself, the skew was 0.545 ns, but the stubs ran up to 371 um and broke the clock-pin slew limit of 150 ps. With the copied leaf buffers the core skew is 0.571 ns and the insertion 2.997 ns at slow with OCV, and the clock-pin slew 129 ps at typical. The copies' input wires still run up to 371 um (island ``i42``).
 
 Power and checks
 ----------------

@@ -277,6 +277,19 @@ Sign-off of ECO 2::
 
 Every own check of the base passed on the ECO chip as well: clock targets, floorplan and layers, scan shift, reset check, idle power ratio (8.50%), gate probes on the patched RTL, worst paths, fill coupling (+0.427 ns), the enable check, and the spare check with the OR2 allowed as used.
 
+Hand-off
+--------
+
+``make eco2-handoff`` wrote the views of the ECO chip into ``build/handoff_1.3/`` (stream, netlists, LEF, Liberty and SPEF of the three corners, constraints and bond pads, with ``masks.txt``, ``changes.md`` and ``power.rst``), and ``make eco2-handoff-check eco2-handoff-check-bad`` read them back: with sign-off's Liberty every slack within 0.5 ps of the ECO's sign-off, with the kit's later Liberty within 38 ps (hold at slow, 80 ps allowed), and every bad copy refused::
+
+   check_handoff: sign-off  func   slow_1p08V_125C  setup    +0.379     +0.379       +0 ps       5 ps
+   check_handoff: sign-off  func   fast_1p32V_m40C  hold     +0.095     +0.095       -0 ps       5 ps
+   check_handoff: kit       func   slow_1p08V_125C  setup    +0.364     +0.379      -15 ps      80 ps
+   check_handoff: kit       func   slow_1p08V_125C  hold     +0.321     +0.359      -38 ps      80 ps
+   check_handoff: manifest, layout, netlist, model read back passed in 114 s
+
+The change list of the release, written by eco2/changes.py from the two final DEFs and the mask list, is runs/eco2_changes.md.
+
 Not checked
 -----------
 
