@@ -185,6 +185,7 @@ include sp/sp.mk
 include sp/spares_check.mk
 include eco2/layout.mk
 include eco/eco2.mk
+include tools/differs.mk
 include sp/checks.mk
 include eco2/masks.mk
 include eco2/handoff.mk

@@ -98,7 +98,7 @@ signoff-sp: sp
 
 # Whole sign-off of the chip with ECO 2, then its own checks
 signoff-eco2: eco2
-	$(MAKE) eco2-model eco2-bench-bad eco2-equiv eco2-paths eco2-paths-bad eco2-checks \
+	$(MAKE) eco2-model eco2-bench-bad eco2-equiv eco2-differs eco2-differs-bad eco2-paths eco2-paths-bad eco2-checks \
 	  masks masks-changes masks-bad masks-changes-bad
 	status=0; signoff run signoff/bbm_chip_eco2.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco2-netlist-checks eco2-bench-checks eco2-paths-checks && \
