@@ -231,7 +231,18 @@ Paths before (the base, through ``_31186_/A2``) and after (through the spare's o
    swap register to the memories                 slow   hold      0.629    0.629   +0.000
    swap register to the memories                 slow   setup     4.979    4.976   -0.003
 
-Equivalence: sign-off ``equiv`` (6 of 6) and ``rtl`` (7 of 7) prove the final netlist equal to the resynthesized patched RTL, and ``make eco2-equiv`` proves it equal to the patched RTL through the synthesis reading of the clock selects (EQUIVALENT). The proof against the 1.2 RTL (``make eco2-equiv-bad``) ended without a verdict after 2,243 s, with the spare OR2 as its suspect, so it shows nothing and stays open. The difference from 1.2 rests on the bench: sign-off's ``gatesim`` passes the patched bench on the final netlist, and ``make eco2-bench-bad`` shows the 1.2 RTL failing exactly ``windows_edge`` and ``last_turn`` on the header flags.
+Equivalence: sign-off ``equiv`` (6 of 6) and ``rtl`` (7 of 7) prove the final netlist equal to the resynthesized patched RTL, and ``make eco2-equiv`` proves it equal to the patched RTL through the synthesis reading of the clock selects (EQUIVALENT). The proof against the 1.2 RTL from reset (``make eco2-equiv-bad``) ended without a verdict after 2,243 s, with the spare OR2 as its suspect, so it shows nothing and stays open.
+
+The register-by-register proof (``make eco2-differs``, added at commit cbc644d and run there, 24 s) compares the 1.2 RTL with the ECO 2 RTL with paired registers from a free state. Each RTL written as generic gates is first proved equal to its own reference, and the pair then differs at one point of 15,359, the register that the RTL patch assigns. With the final netlist proved equal to the patched RTL from reset, the final netlist differs from 1.2 in the next state of ``ended_mark_error`` alone. ``make eco2-differs-bad`` fails on a report with a point outside the patch and on one with none::
+
+   job           verdict         exit  wall_s
+   control_1.2   EQUIVALENT      0     4
+   control_eco2  EQUIVALENT      0     5
+   pair          NOT-EQUIVALENT  1     2
+   patch points: 1 differing points of 15359 compared
+   patch points: PASS, every differing point is a register that eco/eco2_rtl.patch assigns
+
+That the difference is reachable from reset rests on the bench: sign-off's ``gatesim`` passes the patched bench on the final netlist, and ``make eco2-bench-bad`` shows the 1.2 RTL failing exactly ``windows_edge`` and ``last_turn`` on the header flags.
 
 The ECO's function: the patched model passes its 187 tests, the patched bench passes all 12 runs on the patched RTL (sign-off bench 18 of 18), coverage 99.55% of lines and 99.06% of branches, mutants 93% (28 of 30) and 90% in control (18 of 20), with the four survivors of release 1.2.
 
@@ -293,7 +304,7 @@ The change list of the release, written by eco2/changes.py from the two final DE
 Not checked
 -----------
 
-- A formal proof that the ECO chip differs from the 1.2 RTL: the proof ran out of its budget (see above).
+- A formal proof from reset that the ECO chip differs from the 1.2 RTL: that proof ran out of its budget, and the register-by-register proof does not show the difference reachable (see above).
 - The kit's extra DRC rules, off above 10,000 cells as in every release.
 - The timing of a later ECO through the spare flip-flops' copied leaf buffers, beyond the clock targets and sign-off's clock checks.
 - A release run of the five configurations from a clean checkout.
