@@ -3,7 +3,7 @@ Kloof-BBM integration
 
 Kloof-BBM is delivered as one flat chip, ``bbm_chip``, in IHP SG13G2. The die holds the core, seven SRAM macros, a ring of IHP I/O pads and a 70 x 70 um bond pad in front of every pad, and its layout stream carries the kit's seal ring and fill, so you bond it as it is and add nothing but the process and temperature monitor in its keep-out. This page tells you what the hand-off views contain, how the die is laid out at its edge, and what the board must supply. The pins, registers and behaviour are specified in the interface document (doc/interface.rst).
 
-Three releases stand (README.rst and doc/release.rst), and release 1.3 is signed off and awaits its release run. The views of release 1.0 land in ``build/handoff/``, those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``, those of release 1.2, a new implementation of 1.1 for power, in ``build/handoff_1.2/``, and those of release 1.3, release 1.2 with spare cells and ECO 2, in ``build/handoff_1.3/``. Everything on this page holds for all four, except where the sections on releases 1.1 to 1.3 say otherwise.
+Four releases stand (README.rst and doc/release.rst). The views of release 1.0 land in ``build/handoff/``, those of release 1.1, which is release 1.0 with ECO 1, in ``build/handoff_1.1/``, those of release 1.2, a new implementation of 1.1 for power, in ``build/handoff_1.2/``, and those of release 1.3, release 1.2 with spare cells and ECO 2, in ``build/handoff_1.3/``. Everything on this page holds for all four, except where the sections on releases 1.1 to 1.3 say otherwise.
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
 

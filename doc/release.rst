@@ -1,6 +1,33 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Kloof-BBM is release 1.2 laid out anew with spare cells, with ECO 2 made in metal on that base. The release commit is f05b942. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds releases 1.0, 1.1 and 1.2, the base (``bbm_chip_sp``) and the ECO 2 chip (``bbm_chip_eco2``), and runs the five sign-offs and every check of the project's own, and ``make handoff RUN=name`` writes the views of all four releases. The release run gave ``SIGNOFF PASS`` for ``bbm_chip`` (29), ``bbm_chip_eco1`` (30), ``bbm_chip_lp`` (29), ``bbm_chip_sp`` (29) and ``bbm_chip_eco2`` (30) with the recorded figures compared and every own check passing, and is recorded in runs/release_1.3.rst.
+
+What changes
+~~~~~~~~~~~~
+
+Header bit 5 of the period that a wrap without its marker on bucket 0 ends is now set, as it already was for the period after it. A period whose last turn holds an extra word is therefore flagged in its own header, where releases 1.0 to 1.2 flagged only the next period. A marker bit dropped only at a period end flags that period too, which is conservative. The interface document gives the outcome of every case across a period end for releases 1.2 and 1.3 (marker windows).
+
+The base carries 56 islands of spare cells (1,140 cells, 20 of them flip-flops), one within 137 um of every core register, on the placement of release 1.2. ECO 2 uses one spare OR2 of island i30, 113 um from the logic it joins, and reroutes 5 nets. No cell is added, removed, resized or moved, and the base layers, Metal1, the pins, the outline, the clock tree and TopVia1 to TopMetal2 are those of the base. The masks that change are Via1 to Via4 and Metal2 to Metal5 (``masks.txt``). The spare-cell guide (doc/spares.rst) gives the islands, and the integration notes list those that remain for later ECOs and how to use them.
+
+What you receive
+~~~~~~~~~~~~~~~~
+
+The views of release 1.3, as those of release 1.0 below, written from the ECO 2 chip into ``build/handoff_1.3/``, with the mask list ``masks.txt``, the change list ``changes.md`` (cells used, nets changed, masks) and ``power.rst``, the power of the base and of 1.3 side by side. The ports, pins, bond pads and constraints are those of 1.2, and the LEF holds the same pins and shapes. Use the 1.3 views as a set: the placement, routing and clock latencies differ from those of 1.2.
+
+What it meets
+~~~~~~~~~~~~~
+
+Every target of the specification is met, and the power goal, at most 78.0 mW, with 77.055 mW on the sustained workload (77.054 mW for the base). The worst setup slack is +0.379 ns (``func``, slow corner), +0.427 ns with the estimated coupling of the fill, and the worst hold slack +0.095 ns (fast corner). The core clock's insertion is 2.997 ns and its skew 0.571 ns at slow, and the idle standard-cell power is 8.50% of full load.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items are listed in the README. Among them, the proof from reset that the ECO chip differs from the 1.2 RTL has no verdict, the spare flip-flops hang on copies of their neighbours' leaf buffers with input wires of up to 371 um, and a missing marker with a stray one later in the same turn makes the chip lose alignment, as in releases 1.1 and 1.2. tb/ and signoff/ hold no pending row.
+
 Release 1.2
 -----------
 

@@ -307,4 +307,5 @@ Not checked
 - A formal proof from reset that the ECO chip differs from the 1.2 RTL: that proof ran out of its budget, and the register-by-register proof does not show the difference reachable (see above).
 - The kit's extra DRC rules, off above 10,000 cells as in every release.
 - The timing of a later ECO through the spare flip-flops' copied leaf buffers, beyond the clock targets and sign-off's clock checks.
-- A release run of the five configurations from a clean checkout.
+
+The release run from a clean checkout of f05b942 reproduced these figures (runs/release_1.3.rst).

@@ -159,3 +159,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - n/a (5 nets routed)
      - 0 (density rules included)
      - 630,119
+   * - Release run 1.3, clean checkout, --release, SIGNOFF PASS for all five configurations (runs/release_1.3.rst)
+     - f05b942
+     - 1.0, ECO 1, 1.2, the base and ECO 2 filled GDS, sign-offs, hand-off views of all four releases
+     - +0.379 (base and ECO 2)
+     - 0.000
+     - +0.095 (fast, base and ECO 2)
+     - 0 edges short of tracks (base), 5 nets routed (ECO 2)
+     - 0 (density rules included)
+     - 630,119 (base and ECO 2)
