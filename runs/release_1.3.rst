@@ -3,7 +3,7 @@ Release run 1.3
 
 The release run of version 1.3, in a clean checkout of the release commit f05b942 with an empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` (8 threads), then ``make handoff RUN=release-1.3`` and ``make handoff-check handoff-check-bad``, the last stopped after its first three bad copies for time. The run rebuilt release 1.0 from the RTL, applied ECO 1 to its database, built release 1.2 anew from the copy with the power patch, laid out the base of 1.3 with its spare islands, applied ECO 2 to the base's database, and ran the five sign-offs and every own check. With ``--release`` nothing may be open, and the figures of each configuration are compared with runs/signoff.csv.
 
-On this machine each fill of a whole chip took 36 to 41 minutes, against about 21 in the record runs, and one ``make signoff`` would have run for almost seven hours. Once 1.0 had passed and ECO 1 was in its sign-off, a second make call in the same checkout and build folder built the base and ECO 2 to their filled streams (``make eco2``, 61 minutes) while the first went on with ECO 1 and release 1.2, and a third wrote the views of 1.0 and 1.1 (``make views eco1-views``, under a minute). The second call shared only the copy, synthesis, floorplan and placement of 1.2 with the first, and had finished them 30 minutes before the first reached them. Every stage runs at 8 threads and reruns only when the content of its inputs or its command changes, so ``make signoff`` found each stage of the base and ECO 2 built and kept it (``sp/fill: inputs unchanged, kept``), and the layouts are those that one call builds.
+On this machine each fill of a whole chip took 36 to 41 minutes, against about 21 in the record runs, and one ``make signoff`` would have run for almost seven hours. Once 1.0 had passed and ECO 1 was in its checks, a second make call in the same checkout and build folder built the base and ECO 2 to their filled streams (``make eco2``, 61 minutes) while the first went on with ECO 1 and release 1.2, and a third wrote the views of 1.0 and 1.1 (``make views eco1-views``, under a minute). The second call shared only the copy, synthesis, floorplan and placement of 1.2 with the first, and had finished them about half an hour before the first reached them. Every stage runs at 8 threads and reruns only when the content of its inputs or its command changes, so ``make signoff`` found each stage of the base and ECO 2 built and kept it (``sp/fill: inputs unchanged, kept``), and the layouts are those that one call builds.
 
 .. list-table::
    :header-rows: 1
