@@ -1,6 +1,31 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Kloof-BBM is the function of release 1.3 closed at the clocks of a 110 MHz ring: core clock 6.818 ns, ``dig_dco`` 9.091 ns, ``str_clk`` 27.272 ns, with ``spi_sclk`` and ``tck`` unchanged. It is pin-compatible with release 1.3, and a part that meets these clocks meets those of 1.3 too. The release commit is 0f0ec8a. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` lays out the base of 1.3 on the placed 1.2 design, applies ECO 2 to it, lays out 2.0, and runs the three sign-offs with every check of the project's own, and ``make eco2-handoff g110-handoff`` writes the views of 1.3 and 2.0. The release run gave ``SIGNOFF PASS`` for ``bbm_chip_sp`` (29), ``bbm_chip_eco2`` (30) and ``bbm_chip_g110`` (29) with the recorded figures compared and every own check passing, and is recorded in runs/release_2.0.rst.
+
+What changes
+~~~~~~~~~~~~
+
+The stream's data, frame and ``str_clk`` registers run on the core clock's rising edge with alternate-cycle enables from one phase register, each beside its pad, where 1.3 launched them from a divided clock (g110/rtl.patch). Its launch clock, test clock mux and reset synchronizer are gone, and no register is added (4,529 against 4,531). After ``rst_n``, ``str_clk`` starts toggling one byte earlier than in 1.3 and its level is inverted against 1.3's until the next reset; data and frame change on the same core edges. Every latency of the interface document holds at the grade's clocks. The grade is laid out anew on the 1.3 floorplan, pads, macros and grid, with 57 islands of spare cells (1,160 cells) and the 20 spare flip-flops as sinks of the tree beside registers of their branch.
+
+What you receive
+~~~~~~~~~~~~~~~~
+
+The views of release 2.0, as those of release 1.0 below, in ``build/handoff_2.0/``: the filled stream, both netlists, LEF and bond pads, Liberty and SPEF at every corner, and the constraints of both modes at the grade's clocks. The integration notes (Release 2.0) say how to time the stream's hold on the board. Use the 2.0 views as a set: placement, routing and clock latencies differ from those of 1.3.
+
+What it meets
+~~~~~~~~~~~~~
+
+Every target of release 1.3 at the grade's clocks, and the grade's power goal of at most 88.0 mW with 85.854 mW on the sustained workload; ``bench_bucket_rate_mhz`` is 110.01. The worst setup slack is +0.285 ns (``func``, slow corner) and the worst hold slack +0.088 ns (fast corner). The core clock's insertion is 2.845 ns and its skew 0.486 ns at slow with OCV, the stream keeps at least +0.230 ns on either side of each ``str_clk`` edge at every corner, and the idle standard-cell power is 8.42% of full load. The locked bench with the ECO 1 and ECO 2 patches runs at the 99.93 MHz clocks on the grade's RTL and final netlist.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open items are listed in the README, among them the start and level of ``str_clk`` after ``rst_n``, spare flip-flops up to 401 um from their islands, and the gate probes at the 7.505 ns period. tb/ and signoff/ hold no pending row.
+
 Release 1.3
 -----------
 

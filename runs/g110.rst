@@ -126,12 +126,11 @@ The own checks of ``make signoff-g110`` all passed, each with its bad inputs: th
 Release bars on a clean checkout
 --------------------------------
 
-``make signoff-g110 SIGNOFF_FLAGS=--release`` ran on a clean clone of b8bb5c6 with the 1.3 base of the path comparison from the release run of 1.3. The layout reached the same final DEF, byte for byte, as the record run. It stopped in ``g110-equiv-bad``, which read the 1.3 copy of the sources without making it (``make signoff`` makes that copy for ECO 2 first). With that prerequisite added (c95af76) the same clone, pulled to c95af76 and with its stages kept, went on: ``SIGNOFF PASS bbm_chip_g110: 29 passed`` under the release bars (record 21 of 21 figures within 2% of runs/signoff.csv, lock not applicable), with the same figures as the record run. Every own check of the target passed after it, each with its bad inputs, and the resumed target took 2,851 s. This is a run of 2.0 alone, not the release run of ``make signoff``.
+``make signoff-g110 SIGNOFF_FLAGS=--release`` ran on a clean clone of b8bb5c6 with the 1.3 base of the path comparison from the release run of 1.3. The layout reached the same final DEF, byte for byte, as the record run. It stopped in ``g110-equiv-bad``, which read the 1.3 copy of the sources without making it (``make signoff`` makes that copy for ECO 2 first). With that prerequisite added (c95af76) the same clone, pulled to c95af76 and with its stages kept, went on: ``SIGNOFF PASS bbm_chip_g110: 29 passed`` under the release bars (record 21 of 21 figures within 2% of runs/signoff.csv, lock not applicable), with the same figures as the record run. Every own check of the target passed after it, each with its bad inputs, and the resumed target took 2,851 s. This is a run of 2.0 alone, not the release run of ``make signoff``. The release run of ``make signoff`` at the release commit 0f0ec8a followed, with the same final DEF and figures (runs/release_2.0.rst).
 
 Not checked
 -----------
 
-- No release run of ``make signoff SIGNOFF_FLAGS=--release`` has been made with 2.0 in it, so no release commit is named. Only 2.0's own target has run under the release bars (above).
 - The bench at both clock sets in the two-state simulator on the final netlist runs only at the 99.93 MHz clocks (``g110-bench-9993-netlist``). At the grade's clocks the netlist runs in sign-off's ``gatesim``.
 - The gate probes run the grade's RTL at the period of the repository's design description (7.505 ns), because their runner reads that description.
 - A spare flip-flop stands up to 401 um from its island (median 135 um), where 1.3 kept it in the island. It is clocked and placed beside a register of its branch, which is what a later ECO needs to time it.

@@ -177,3 +177,12 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 (routing check)
      - 0 (density rules included)
      - 632,756
+   * - Release run 2.0, clean checkout, --release, SIGNOFF PASS for the base of 1.3, ECO 2 and 2.0 (runs/release_2.0.rst)
+     - 0f0ec8a
+     - the base, ECO 2 and 2.0 filled GDS, sign-offs, own checks, hand-off views of 1.3 and 2.0 with all bad copies
+     - +0.379 (base and ECO 2), +0.285 (2.0)
+     - 0.000
+     - +0.095 (fast, base and ECO 2), +0.088 (fast, 2.0)
+     - 0 edges short of tracks (base), 5 nets routed (ECO 2), 0 (routing check, 2.0)
+     - 0 (density rules included)
+     - 630,119 (base and ECO 2), 632,756 (2.0)
