@@ -146,33 +146,51 @@ g110-power-bad: g110-power-windows
 
 g110-netlist-checks: g110-scan-xcheck g110-power-ratio g110-power-bad
 
-# Gate probes on the grade's RTL
-G110_GATE_DIR := $(G110_DIR)/gate_probes
-G110_OPEN_GATE_DIR := $(G110_GATE_DIR)/open_gate
+# Probe runner that takes a design description
+# The runner in tb/ reads the repository's description, so a copy of it with gate_probes.patch runs
+# in the build folder. The patch stops if the runner in tb/ changes.
+GATE_RUNNER := $(BUILD)/gate_runner/run_gate_probes.py
+GATE_RUNNER_RUN := rm -rf $(BUILD)/gate_runner && mkdir -p $(BUILD)/gate_runner && \
+  cp tb/run_gate_probes.py $(GATE_RUNNER) && \
+  patch -s --no-backup-if-mismatch $(GATE_RUNNER) g110/gate_probes.patch
 
-g110-gate-probes:
-	$(call g110_built,$(G110_SRC)/rtl/bbm_core.sv,run make g110-src)
-	$(CHECK_TOOLS) python3 tb/run_gate_probes.py --build $(G110_GATE_DIR)/design --rtl $(G110_SRC)/rtl
+# Gate probes on a copy of the sources, with the bench and core clock period of its design description
+# A copy of the RTL whose front-end gate has its test enable inverted must fail at the gate windows.
+# $(1) prefix of the targets, $(2) design description, $(3) copy of the sources, $(4) work folder,
+# $(5) target that makes the copy
+define gate_probes
+.PHONY: $(1)-gate-probes $(1)-gate-probes-bad
 
-# A copy of the grade's RTL whose front-end gate has its test enable inverted must fail at the gate windows
-g110-gate-probes-bad:
-	$(call g110_built,$(G110_SRC)/rtl/bbm_core.sv,run make g110-src)
-	rm -rf $(G110_OPEN_GATE_DIR)
-	mkdir -p $(G110_OPEN_GATE_DIR)/rtl
-	cp $(G110_SRC)/rtl/*.sv $(G110_OPEN_GATE_DIR)/rtl
+$(1)-gate-probes:
+	$$(call g110_built,$(2) $(3)/rtl/bbm_core.sv,run make $(5))
+	$$(GATE_RUNNER_RUN)
+	$$(CHECK_TOOLS) python3 $(GATE_RUNNER) --design $(2) --rtl $(3)/rtl --build $(4)/design
+
+$(1)-gate-probes-bad:
+	$$(call g110_built,$(2) $(3)/rtl/bbm_core.sv,run make $(5))
+	$$(GATE_RUNNER_RUN)
+	rm -rf $(4)/open_gate
+	mkdir -p $(4)/open_gate/rtl
+	cp $(3)/rtl/*.sv $(4)/open_gate/rtl
 	sed -i '/clock_gate u_gate_fe (/,/\.test_enable/ s/\.test_enable(scan_en)/.test_enable(~scan_en)/' \
-	  $(G110_OPEN_GATE_DIR)/rtl/bbm_core.sv
-	@[ "$$(grep -c 'test_enable(~scan_en)' $(G110_OPEN_GATE_DIR)/rtl/bbm_core.sv)" = 1 ] || \
-	  { echo "g110-gate-probes-bad: the front-end gate was not found in $(G110_SRC)/rtl/bbm_core.sv"; exit 1; }
-	@if $(CHECK_TOOLS) python3 tb/run_gate_probes.py --build $(G110_OPEN_GATE_DIR)/run --rtl $(G110_OPEN_GATE_DIR)/rtl \
-	    > $(G110_OPEN_GATE_DIR)/run.log 2>&1; then \
-	  echo "g110-gate-probes-bad: the open gate passed, see $(G110_OPEN_GATE_DIR)/run.log"; exit 1; \
-	elif ! grep -q "CHECK FAIL clock gates" $(G110_OPEN_GATE_DIR)/run.log $(G110_OPEN_GATE_DIR)/run/*.log; then \
-	  echo "g110-gate-probes-bad: the open gate failed elsewhere, see $(G110_OPEN_GATE_DIR)/run.log"; exit 1; \
+	  $(4)/open_gate/rtl/bbm_core.sv
+	@[ "$$$$(grep -c 'test_enable(~scan_en)' $(4)/open_gate/rtl/bbm_core.sv)" = 1 ] || \
+	  { echo "$(1)-gate-probes-bad: the front-end gate was not found in $(3)/rtl/bbm_core.sv"; exit 1; }
+	@if $$(CHECK_TOOLS) python3 $(GATE_RUNNER) --design $(2) --rtl $(4)/open_gate/rtl --build $(4)/open_gate/run \
+	    > $(4)/open_gate/run.log 2>&1; then \
+	  echo "$(1)-gate-probes-bad: the open gate passed, see $(4)/open_gate/run.log"; exit 1; \
+	elif ! grep -q "CHECK FAIL clock gates" $(4)/open_gate/run.log $(4)/open_gate/run/*.log; then \
+	  echo "$(1)-gate-probes-bad: the open gate failed elsewhere, see $(4)/open_gate/run.log"; exit 1; \
 	else \
-	  echo "g110-gate-probes-bad: the open gate fails as it must:"; \
-	  grep -h -m 2 "CHECK FAIL clock gates" $(G110_OPEN_GATE_DIR)/run/*.log; \
+	  echo "$(1)-gate-probes-bad: the open gate fails as it must:"; \
+	  grep -h -m 1 "gate_probes: core_clk at" $(4)/open_gate/run.log; \
+	  grep -h -m 2 "CHECK FAIL clock gates" $(4)/open_gate/run/*.log; \
 	fi
+endef
+
+# Gate probes on the grade's RTL at the grade's clocks
+G110_GATE_DIR := $(G110_DIR)/gate_probes
+$(eval $(call gate_probes,g110,$(G110_DESIGN),$(G110_SRC),$(G110_GATE_DIR),g110-src))
 
 g110-bench-checks: g110-gate-probes g110-gate-probes-bad
 
