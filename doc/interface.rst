@@ -688,3 +688,162 @@ Release 2.0 is the 110 MHz grade. It has the pins, pads, registers, addresses, m
 The SPI timing (``spi_cs_n`` at least 20 ns before the first sclk rise and up to 10 ns after the last, the first frame at least 100 ns after ``rst_n``) and scan shift at 25 MHz are unchanged.
 
 The stream pins change on the same core edges as in release 1.3. A byte and ``str_frame`` change on every second core rise, and ``str_clk`` changes on the core rise between two of them, so each ``str_clk`` edge still lies midway between two byte changes. One difference shows after ``rst_n``. Release 1.3 holds its stream registers in reset through the first two rises of its divided launch clock, which starts to run when ``STREAM_EN`` is first set, while the grade's stream registers leave reset with the core. The grade's first ``str_clk`` edge therefore comes two core cycles (one byte) earlier, and at every later edge ``str_clk`` has the opposite level to that of release 1.3 until the next ``rst_n``. ``str_frame`` is low and ``str_data`` is 0 through those cycles, because no frame can start before the first swap, and a receiver that captures on both edges takes the same bytes.
+
+Release 3.0: rings of 64 to 512 buckets
+---------------------------------------
+
+Release 3.0 is a derivative of the 110 MHz grade for rings of any harmonic number H from 64 to 512. You set H in the register ``HARMONIC``, and the chip then counts turns of H buckets, judges the markers of a turn of H buckets and fills, sends and reads banks of H buckets. Every memory space of SPI spaces 1 to 4 holds 512 entries. The derivative has the pins, pads, clocks and registers of release 2.0 and runs at the clocks of both the grade and release 1.3. Where this page describes runs, periods, banks and frames, bucket 255 stands for bucket H-1 and a turn, bank or frame of 256 buckets for one of H buckets.
+
+At reset H is 256, and the derivative behaves as release 2.0 in every case that this page gives. The one difference at its ports is that a frame with command bit 3 set in space 1, 2, 3 or 4 is taken, where release 2.0 ignores it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x07
+     - ``HARMONIC``
+     - RW
+     - bits 9:0, the harmonic number H. Reset 256. Reads 0 in every earlier release, so the value tells you which part you have.
+
+Writing ``HARMONIC``. A write is taken only while ``CONTROL.RUN`` is 0, ``STATUS.STATE`` is ``IDLE``, ``STATUS.DUE`` is clear and no stream frame is in progress, and only if the whole 32-bit word written lies from 64 to 512. Any other write is refused: the register keeps its value and the sticky ``STATUS.REFUSED`` sets, as for a write refused during a pipeline reset. These rules ensure that every bank is drained with the H that filled it. To change H, clear ``RUN``, wait for ``IDLE``, drain or acknowledge the last bank, and then write the new value.
+
+A taken write that changes H makes the chip unaligned at once, without ``MARK_ERR``. It discards buckets up to the next marker, which becomes bucket 0 of a turn of the new H. A taken write of the value that the register already holds changes nothing. ``TURNS`` goes on counting wraps through a change of H.
+
+Turns of H buckets. The bucket counter wraps after bucket H-1, so bucket H-1 is the last bucket of a turn and the wrap is the bucket after it. The deconvolution of bucket 0 uses bucket H-1 of the turn before, and that of bucket H-1 uses bucket 0 of the turn after. Bucket b uses entry b of the templates and of the gain and baseline, so entries H to 511 are never used by a bucket. ``FILL`` and ``EMPTY`` each last one turn of H buckets, and a period is 2^N turns of H buckets.
+
+Marker windows at H. The windows of release 1.1 and the rule of release 1.3 for header bit 5 hold at every H, with the turnover at bucket ceil(H/2) where a turn of 256 buckets has it at bucket 128:
+
+- The window of turn k holds bucket H-1 of turn k-1 and buckets 0 and 1 of turn k. A marker on bucket H-1 or 1 of the window, or no marker on bucket 0, is one marker error of that window.
+- A marker on buckets 2 to ceil(H/2)-1 is an error of the window before it, and on buckets ceil(H/2) to H-2 an error of the window after it. Buckets ceil(H/2) of turn k-1 to ceil(H/2)-1 of turn k are therefore judged together as window k.
+- The wrap that ends a period without a marker on bucket 0 sets bit 5 in the headers of both periods, at every H.
+
+The table of release 1.3 holds at every H when you read bucket 255 as H-1, bucket 254 as H-2, bucket 100 as any bucket from 2 to ceil(H/2)-1 and bucket 200 as any bucket from ceil(H/2) to H-2. At an even H the turnover is at H/2. At an odd H the middle bucket lies one bucket nearer the bucket 0 before it than the one after it, so it belongs to the window before it. At H = 175, for example, the turnover is at bucket 88. A missing marker with a stray one on bucket 87 of the same turn is one error of that turn's window: ``MARK_ERR`` sets and the period goes on. With the stray marker on bucket 88 instead, the two errors fall in two windows in a row, so the chip is unaligned at bucket 88 and a period in ``ACCUMULATE`` is broken.
+
+Memory spaces of 512 entries. Spaces 1 to 4 hold 512 entries each, and bit 3 of the command byte is address bit 8 in these spaces, so the entry of a word is bit 3 followed by the eight address bits. A command with bits 6:4 not 0, with an unknown space, or with bit 3 set in space 0 is ignored for the rest of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - 7
+     - direction, 1 for read
+   * - 6 : 4
+     - 0
+   * - 3
+     - address bit 8 in spaces 1 to 4 (entries 256 to 511 when set), and 0 in space 0
+   * - 2 : 0
+     - space
+
+A burst goes on with the next address modulo 256 inside the half that bit 3 selects: after entry 255 comes entry 0, and after entry 511 comes entry 256. With bit 3 clear every access is therefore that of release 2.0. To load templates or gain and baseline for buckets 256 to H-1, write them in a frame with bit 3 set.
+
+A bank holds the sums of buckets 0 to H-1 in entries 0 to H-1 of space 4. Entries at or above H are not written in a period and read what they last held. A bank of more than 256 buckets is read over SPI in two frames: buckets 0 to 255 with bit 3 clear from address 0, then buckets 256 to H-1 with bit 3 set from address 0. Acknowledge the bank with ``COMMAND.DRAIN_ACK`` after both frames.
+
+Snapshot. ``COMMAND.SNAP_ARM`` writes the next H aligned buckets from bucket 0 on to entries 0 to H-1 of space 3, and ``SNAP_BUSY`` clears after bucket H-1. Entries at or above H keep what they held.
+
+Stream frame. A frame carries the header of release 2.0 and then buckets 0 to H-1, so it has 4 + 8H bytes: 516 at H = 64, 2052 at H = 256 and 4100 at H = 512. Bucket b still takes bytes 4 + 8b to 11 + 8b.
+
+Times at H. The derivative adds no pipeline register, so every latency counted in core cycles, ``dig_dco`` rises or stream bytes is that of release 2.0. The table gives the figures at the grade's clocks. At the clocks of release 1.3, every time counted in core cycles, ``dig_dco`` rises or stream bytes is longer by 7.505/6.818, while the SPI times stay, so an SPI drain takes about 321 turns at every H.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 15 15
+
+   * - Figure
+     - At H
+     - H = 64
+     - H = 256
+     - H = 512
+   * - ``core_clk``
+     - 146.67 MHz, 6.818 ns
+     - 6.818 ns
+     - 6.818 ns
+     - 6.818 ns
+   * - ``dig_dco``, one bucket a rise
+     - 110.0 MHz, 9.091 ns
+     - 9.091 ns
+     - 9.091 ns
+     - 9.091 ns
+   * - Turn of H buckets
+     - H x 9.091 ns
+     - 0.5818 us
+     - 2.3273 us
+     - 4.6545 us
+   * - Core cycles a turn
+     - 4H/3
+     - 85.3
+     - 341.3
+     - 682.7
+   * - Phase unit, 2^-16 bucket
+     - 0.1387 ps
+     - 0.1387 ps
+     - 0.1387 ps
+     - 0.1387 ps
+   * - ``str_clk``, a quarter of ``core_clk``
+     - 36.67 MHz, 27.272 ns
+     - 27.272 ns
+     - 27.272 ns
+     - 27.272 ns
+   * - Stream byte, every two core cycles
+     - 13.636 ns
+     - 13.636 ns
+     - 13.636 ns
+     - 13.636 ns
+   * - Stream frame of 4 + 8H bytes
+     - (4 + 8H) x 13.636 ns, 12 + 6/H turns
+     - 7.04 us, 12.1 turns
+     - 27.98 us, 12.0 turns
+     - 55.91 us, 12.0 turns
+   * - SPI burst read of a bank at 20 MHz
+     - (64H + 32 a frame) x 50 ns, one frame up to H = 256 and two above
+     - 0.21 ms, about 355 turns
+     - 0.82 ms, about 353 turns
+     - 1.64 ms, about 353 turns
+   * - Loss of alignment after a gap in the input
+     - 8 core cycles
+     - 54.5 ns
+     - 54.5 ns
+     - 54.5 ns
+   * - Host access to spaces 1 and 2, wait for a cycle without a bucket
+     - within 8 core cycles
+     - 54.5 ns
+     - 54.5 ns
+     - 54.5 ns
+   * - Bank ownership flips after the wrap that ends a period
+     - in the following core cycle
+     - 6.818 ns
+     - 6.818 ns
+     - 6.818 ns
+   * - Reads of the idle bank after a swap wait for the old bank's last write
+     - about 45 core cycles
+     - about 307 ns, about half a turn
+     - about 307 ns
+     - about 307 ns
+   * - SPI read of the idle bank right after a swap
+     - ready within the two dummy bytes
+     - 800 ns
+     - 800 ns
+     - 800 ns
+   * - First word taken after ``rst_n`` rises
+     - on the fifth ``dig_dco`` rise
+     - 36.4 to 45.5 ns
+     - 36.4 to 45.5 ns
+     - 36.4 to 45.5 ns
+   * - ``CONTROL.RX_RESET`` clears after the last sclk rise of its write
+     - about 23 ns
+     - about 23 ns
+     - about 23 ns
+     - about 23 ns
+   * - First word taken after ``RX_RESET`` clears
+     - third ``dig_dco`` rise after the register clears, about the sixth after that sclk rise
+     - the same rises
+     - the same rises
+     - the same rises
+
+Bounds on N. A stream frame takes about 12 turns and an SPI drain about 353 turns at every H from 64 to 512, because both grow with H as the turn does. The stream therefore needs N of 4 or more and SPI alone N of 9 or more, as in release 2.0. The SPI figure counts only the frames' bits, so leave room for the gaps between your frames and for the ``DRAIN_ACK`` write.
+
+The ``REFUSED`` bit of ``STATUS`` (bit 13) now also sets on a refused ``HARMONIC`` write. Release 3.0 keeps every other register, address, reset value and flag of release 2.0.
