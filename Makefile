@@ -212,3 +212,4 @@ include h512/h512.mk
 -include h512/layout.mk
 -include h512/bench_locked.mk
 -include h512/probes.mk
+-include h512/stream_proof.mk
