@@ -22,6 +22,8 @@ Bucket 0 depends on bucket H-1 of the previous turn and bucket H-1 on bucket 0 o
 
 The marker cases (markers_175, slips_175, windows_176 and windows_edge_64) move markers away from bucket 0 and have more files, written from the run control model of model/bbm_model.py.
 Their RUN and STATUS writes land at bucket floor(128 * H / 256), RUN in the turn before the wrap that samples it.
+A register write frame over SPI takes 2.46 us, or 271 buckets of 9.091 ns, which is longer than a turn of these cases.
+Their writes are therefore at least ceil(271 / H) turns apart, also from the write that sets RUN in the turn before turn 0, so that each lands at that bucket.
 In slips_175 the input file holds the words as they reach the pins, so a lost word is missing from it and an extra word is a copy of the word before.
 Its expect file still gives each line under the bucket index of its place in the file, which the chip does not use after a slip, so the sums file gives the bank contents.
 
@@ -33,7 +35,12 @@ Its expect file still gives each line under the bucket index of its place in the
 
 Buckets of the release 2.0 cases move with H: bucket 255 becomes H-1, bucket 254 becomes H-2, and buckets 0 to 2 stay.
 Any other bucket b becomes floor(b * H / 256), so the stray markers on buckets 100 and 200 stay on their sides of the window turnover at ceil(H/2).
-The turns and periods files of slips_175, windows_176 and windows_edge_64 are those of slips, windows and windows_edge at H = 256.
+The turns and periods files of windows_176 and windows_edge_64 are those of windows and windows_edge at H = 256.
+slips_175 has the periods file of slips, and its turns file differs in the turns that keep its writes two turns apart.
+Three STATUS clears come earlier, in turns 48, 67 and 90 instead of 49, 71 and 93, so MARK_ERR and BROKEN read 0 from the turn after.
+RUN stays set for the marker that realigns in turn 99 after the broken period, so turn 100 is the FILL turn, and RUN, cleared in that turn, ends it.
+In slips, RUN is cleared for that marker alone, and turn 100 is IDLE and turn 101 the FILL turn.
+slips_175 also has one turn more, 129, because a STATUS read lasts just over two turns of 175 buckets, and the read of the last turn must still fall in the file after the read of the EMPTY turn 125.
 markers_175 adds a missing marker with a stray one on the middle bucket 87 in turn 11.
 At H = 175 the windows turn over at bucket 88, so bucket 87 belongs to the window before it, and both are one error of window 11.
 A period of markers_175 starts on bucket 0 of its first turn.
