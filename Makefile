@@ -208,8 +208,10 @@ include g110/bench_9993.mk
 include g110/checks.mk
 include g110/handoff.mk
 include h512/h512.mk
--include h512/cases.mk
--include h512/layout.mk
--include h512/bench_locked.mk
--include h512/probes.mk
--include h512/stream_proof.mk
+include h512/cases.mk
+include h512/layout.mk
+include h512/backend.mk
+include h512/bench_locked.mk
+include h512/probes.mk
+include h512/stream_proof.mk
+-include h512/checks.mk
