@@ -415,3 +415,53 @@ The 110 MHz grade was reviewed against the requirements, the stream tables of re
      - low
      - 27.272 ns in the plan and the lock. The locked limits of the grade give ``sout`` 27.272 ns, and the grade's functional constraints generate ``sout`` from the core clock with edges 1, 5 and 9, four core periods.
      - Sign-off ``sdc`` on ``bbm_chip_g110``
+
+The derivative for 64 to 512 buckets (release 3.0)
+--------------------------------------------------
+
+The derivative was reviewed against the requirements, the specification and RTL of release 2.0, the locked bench with both ECO bench patches and the grade's patch, and the kit's memory Liberty, hunting faults in the change from 256 to H buckets, in the memories split into halves and in the third sign-off mode. Its rows keep the numbers of that review. The last part of each fix gives what the derivative's own sources and runs show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 41
+     - Bursts running on modulo 512 break release 2.0's behaviour at H = 256. The locked bench writes templates 255 and 0 in one burst and reads 254 to 257 back, and its SPI drain reads 256 sums from 0x80, so with a 512-entry space the words after 255 would land on entries 256 and up. The bench also reads 0x06 and 0xFF as unlisted registers.
+     - high
+     - A burst wraps modulo 256 inside the half that command bit 3 selects, so with bit 3 clear every access is that of release 2.0, and a bank above 256 buckets is read in two frames. ``HARMONIC`` sits at 0x07. The one port difference at reset is a frame with bit 3 set in spaces 1 to 4, which is now taken. The locked bench with both ECO patches and the grade's patch passes all 24 runs on the derivative's RTL at both clock sets, and a copy of the RTL whose bursts wrap modulo 512 fails the derivative's ``access`` run on the read-back across entry 255.
+     - ``make h512-bench-locked`` (RTL) and ``h512-bench-locked-netlist`` (final netlist) with the faulty copy of ``h512-bench-locked-bad``; the ``access`` run at H = 512 with bursts across 255 in each half
+   * - 42
+     - The accumulators' eight two-port macros have 16 clock pins, twice the kit's fanout limit of 8 that sign-off applies to clocks, so one buffer after their gate fails ``electrical``. The first plan also counted 14 macro clock pins where the chip has 22.
+     - medium
+     - Two buffers after the accumulators' gate, one per bank column at its pins' centre, balanced as one group. The clock check counts every sink and all 22 macro clock pins.
+     - Sign-off ``electrical`` and ``clocks``; ``make h512-check-clock`` and its bad copies
+   * - 43
+     - ``HARMONIC`` written in ``IDLE`` while a bank is still due: a 4,100-byte frame of H = 512 is still going out when H = 176 is taken, so the frame ends early or wraps, or a bank sent later carries stale buckets under a valid header.
+     - medium
+     - A write is taken only with ``RUN`` 0, the state ``IDLE``, ``DUE`` clear and no frame in progress, and only for 64 to 512; otherwise it is refused and sets ``REFUSED``. In this RTL ``DUE`` stays set for the whole of a frame, so the frame condition cannot be told apart at the ports from the ``DUE`` condition, and a copy without it passes the bench.
+     - The ``idle`` run at H = 256: writes during a run, after ``RUN`` is cleared and before the period ends, with ``DUE`` set, during a frame and of 63 and 513, each refused, then 320 taken in ``IDLE`` with the bank drained, followed by the realignment and a snapshot of 320 buckets
+   * - 44
+     - The halves that are not accessed were assumed free of clock power, while the kit's Liberty gives zero only with ``MEN``, ``WEN`` and ``REN`` all low and release 2.0's wrappers tie ``A_REN`` and ``B_WEN`` high.
+     - medium
+     - The derivative's wrappers drive ``REN`` and ``WEN`` from the port's own enable. The goal is 91.0 mW with the added halves' pins counted, and the power table gives each group against release 2.0. A wrapper that ties ``REN`` high gives the same data at every port, so only power shows it.
+     - Sign-off ``power_mw`` at H = 512; the power table by group against release 2.0
+   * - 45
+     - The drafted limits did not hold the plan: ``cells = 64000`` with the default size ratio allows 96,000, the capture budgets were missing, and a die area of 6,700,000 um2 left 7.7% room for cells, not 12%.
+     - medium
+     - ``size_ratio`` 1.0, the capture budgets and a die area of at most 6,770,000 um2 are in the locked limits. The capture constraints strobe ``spi_miso`` against the ``tck`` fall on which it is launched, since its pad alone takes about 4.9 ns into 10 pF and a strobe 15 ns before the next rise cannot be met from the fall.
+     - ``signoff validate``; sign-off ``size``, ``sdc`` in ``capture`` and ``goals``
+   * - 46
+     - One east column for the sums and the template and gain pairs needs about 2,171 um against a core side of about 1,850 um.
+     - low
+     - The sums take two columns in the north-east, one bank in each, and the template and gain pairs lie along the south, nearer the correlator.
+     - The trial floorplan and placement; ``make h512-check-floorplan``
+   * - 47
+     - At an odd H a turnover at floor(H/2) gives bucket 87 of H = 175 to the window after, although it lies nearer the window before, so a missing marker with a stray one on bucket 87 breaks the period where the nearest-window rule keeps it.
+     - low
+     - The turnover is ceil(H/2). A copy of the RTL with floor(H/2) fails the ``markers`` run at H = 175, and the model's test of the same case fails on a model rounded down.
+     - The ``markers`` run at H = 175 (case markers_175, a missing marker with a stray one on bucket 87); the model tests

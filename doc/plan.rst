@@ -494,3 +494,114 @@ The grade's own placement, with the release 2.0 RTL and the new stream launch, h
 The pads, the macros and their places, the grid and the trunk's plan stay as in release 1.3. The grade carries the spare islands of release 1.3, and its spare flip-flops are placed before the tree beside registers of the branch that they join, so that the tree builder takes them as ordinary sinks.
 
 The locked bench, with the patches of ECO 1 and ECO 2 alone, must pass unchanged on the grade's RTL and final netlist at the clocks of release 1.3, which ``make g110-bench-9993`` runs. Sign-off runs the bench at the grade's clocks with the grade's bench patch, which makes the dco period follow the core period (4/3 of it) and moves the SPI steps that fall behind their schedule at 9.091 ns a bucket, keeping every check.
+
+The derivative for rings of 64 to 512 buckets (release 3.0)
+------------------------------------------------------------
+
+Release 2.0 serves rings of exactly 256 buckets. Release 3.0, ``bbm_chip_h512``, has the function of release 2.0 with a harmonic number H that you set from 64 to 512 in the register ``HARMONIC``, memories deep enough for 512 buckets, and the outline that they need. It is closed at the clocks of release 2.0 (core 6.818 ns, dco 9.091 ns, ``sout`` 27.272 ns) and also runs at the 99.93 MHz clocks. The top module, its ports and their order on the pad ring are those of ``bbm_chip``. At reset H is 256 and the derivative behaves as release 2.0 in every case of its specification, with one port difference given in the interface document (section on release 3.0). The derivative's RTL, model and bench are patches over the sources of release 2.0 in h512/, applied by make to a copy, so releases 1.0 to 2.0 keep their sources.
+
+Harmonic number and its bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bucket counter, the bucket tags and every memory address grow to 9 bits, and the counter wraps after bucket H-1. The core still takes one bucket a cycle at most and the digitizer supplies three buckets every four core cycles, so a turn of H buckets lasts 4H/3 core cycles, and every rate counted per bucket is that of release 2.0. A stream frame carries 4 + 8H bytes at one byte every two core cycles, so it lasts 16H core cycles, which is 12 turns at every H. The stream therefore keeps up from N = 4 on at every H. An SPI read of a bank takes about 352 turns at every H (two frames above 256 buckets), so SPI alone still needs N of 9 or more.
+
+The lower bound on H comes from the pipeline's latency. A bucket leaves the FIFO and reaches its bank write about 45 core cycles later, and the run relies on a whole turn being longer than that in three places:
+
+- ``EMPTY`` lasts one turn and must carry the last bucket of the last period through the front end and the correlator before ``IDLE`` gates them. The accumulators stay clocked while any of their buckets is in flight, but the front end and correlator gates close at the wrap that enters ``IDLE``.
+- The drain engine waits for the old bank's last write after a swap, about 45 core cycles, before it reads the bank. With a turn longer than that, the wait ends inside the first turn of the new period, and the frame's 12 turns fit within 16 turns from N = 4 on.
+- ``FILL`` lasts one turn and must fill the deconvolution and correlation windows, a few buckets, before the first period starts.
+
+At H = 64 a turn lasts 85 core cycles, nearly twice the latency, and that margin also covers the bursts of the digitizer's clock against the core's. Below about 34 buckets the ``EMPTY`` turn would end with buckets still in the gated regions, so the register refuses values below 64.
+
+Memories in halves
+~~~~~~~~~~~~~~~~~~
+
+The kit's 512-word macros cannot be read in one core cycle. Their clock-to-data times at slow in the kit's Liberty reach 6.69 ns (RM_IHPSG13_1P_512x32), 6.73 ns (1P_512x64) and 6.86 ns (2P_512x32) at the largest load and slew of their tables, which is at or above the 6.818 ns period before the 5% derate, the 0.25 ns uncertainty and the register setup. The 256-word macros of release 2.0 read in 5.02 to 5.57 ns. Every memory is therefore two halves of the macro of release 2.0, buckets 0 to 255 in the low half and 256 to 511 in the high half, chosen by address bit 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Macro
+   * - templates
+     - ``u_tpl_low``, ``u_tpl_high``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - gain and baseline
+     - ``u_gbl_low``, ``u_gbl_high``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - phase sums, bank 0 and bank 1
+     - ``u_acc_ph0_low``, ``u_acc_ph0_high``, ``u_acc_ph1_low``, ``u_acc_ph1_high``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - charge sums, bank 0 and bank 1
+     - ``u_acc_ch0_low``, ``u_acc_ch0_high``, ``u_acc_ch1_low``, ``u_acc_ch1_high``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - snapshot
+     - ``u_snap_low``, ``u_snap_high``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+
+The fourteen macros take 1,152,700 um2, twice the area of release 2.0. A memory is still read, and for a sum written, once a bucket, in one half at a time, so every rate and read cycle is that of release 2.0. At H of 256 or less the high halves are never enabled.
+
+The kit's Liberty gives a macro clock edge no internal power only with ``MEN``, ``WEN`` and ``REN`` all low. The wrappers of release 2.0 tie ``A_REN`` (and ``B_WEN``) high on the two-port macros and drive ``A_REN`` from the inverted write on the single-port ones, which costs 0.30 to 0.50 pJ a port on every edge. The derivative's wrappers drive ``REN`` and ``WEN`` from each port's own enable, so a half that is not accessed sits in the state without clock power. Its address and data pins still toggle with the buses that both halves share.
+
+The read cycle keeps a multiplexer on the registered address bit 8 ahead of the one read register of each memory:
+
+.. code-block:: text
+
+   6.818 ns  - 5.57 (clock to data, worst table entry) - 0.28 (5% derate) - 0.25 (uncertainty)
+             - 0.15 (register setup)  =  0.57 ns for the multiplexer, the wire and the skew
+
+So the two halves of a memory face each other across their read registers, which sit between their pins. Each macro input now drives two macros, so the hold delay cells on the macro inputs double. The bank swap switches all eight sum macros in one cycle, with a copy of the bank select beside each facing pair.
+
+Outline, pads and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of release 1.0, computed by the flow from the synthesized netlist: a square core at 52% starting utilization, counting the cells with scan flops and the macros over the core area less the keep-out. The first synthesis of the derivative gave 31,894 cells (4,578 registers, 49 more than release 2.0, and 513 clock gates), and the floorplan counts 31,830 cells of 567,764 um2 with the scan flops swapped in:
+
+.. code-block:: text
+
+   core side = sqrt((567,764 + 1,152,510) / 0.52 + 300 x 300)   =  about 1,844 um
+   die side  = 1,844 + 2 x (140 + 180 + 35)                      =  2,556 um, 6,533,136 um2
+
+The die is no longer pad-limited, and 6,533,136 um2 lies 3.5% below the goal of 6,770,000 um2 (a die of 2,601 um), which admits about 16% more cell area than the first synthesis. The delay cells that the tree and hold repair add come on top of the synthesized cells, as in every release.
+
+The pads keep their sides, their order and the 81 um slot. Each side has 296 um more than in release 2.0, and I/O filler takes it. The four supply pads stay beside the keep-out in the west, and the digitizer pads keep their distance from the north-west corner, so ``dig_dco`` stays in the middle of its group and the dco spine keeps its length. The north row does not move. The east and south rows move by half the added length, so the stream and SPI groups stay beside their supply pairs and ``core_clk`` keeps its offset from the middle of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Contents
+   * - North-east, two columns
+     - the sums, bank 0 in the west column and bank 1 in the east one, 60 um apart; each column holds from the top the phase halves facing each other and the charge halves facing each other, each pair across a 60 um channel with its read registers and adders
+   * - South, east of the keep-out
+     - the template pair and, east of it, the gain pair, each pair facing across its read registers, nearer the correlator than the east edge of release 2.0
+   * - West, above the keep-out
+     - the snapshot pair on the south edge of the front end
+   * - Centre band
+     - front end, hub and run control, correlator, peak fit and divider, in the data's order from west to east
+   * - East strip
+     - SPI, the stream registers beside their pads, register file and drain engine
+
+The eight stacked sum macros cover at most 47% of an 800 um window. The trial floorplan, placed and filled once before routing, held every window of every layer within its limits (worst Metal1 window 27.62% against 25%), so the macro blocks and channels stand as drawn.
+
+Scan capture
+~~~~~~~~~~~~
+
+Release 2.0 is timed in ``func`` and ``shift``. Stuck-at patterns also capture through the functional paths with ``tck`` on every register (``test_mode`` 1, ``scan_en`` 0), where the dco, sclk and core domains become one clock. No earlier mode times the functional paths between registers on ``tck``: the FIFO storage and write pointer into the read side, the SPI handshake and every path through a clock gate's functional enable. The derivative is therefore signed off in a third mode, ``capture``, with ``tck`` at 40 ns through the test clock muxes, every clock gate following its functional enable, setup and hold at every corner, and the functional ports driven and strobed against ``tck`` at their pads with the scan ports' budgets (inputs 5 to 15 ns, outputs 0 to 15 ns). Hold in ``capture`` is met by keeping the domain roots balanced on ``tck`` and by delay on the crossing paths where the report needs it.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The goal is 91.0 mW on a sustained workload at H = 512, at the grade's clocks and the typical corner:
+
+.. code-block:: text
+
+   release 2.0, record run                                       85.854 mW
+   clock tree to eleven more macro clock pins, a wider core    about 1.5 mW
+   longer data wires and the doubled hold cells                   about 1 mW
+   at most about 150 added register bits x about 8 uW             about 1.2 mW
+   address and data pins of the halves that are not accessed      about 1 mW
+   goal                                                           91.0 mW
+
+The power table of the derivative gives these groups against release 2.0, and the locked workload at H = 256 as well.
