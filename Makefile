@@ -149,25 +149,29 @@ python-packages:
 	@python3 -c 'import pytest' 2>/dev/null || python3 -m pip install --quiet pytest
 	@python3 -c 'import pytest; print("python-packages: pytest", pytest.__version__)'
 
-# Whole sign-off of the releases in production, 1.3 (the base and ECO 2) and 2.0, from their routed
-# chips, each followed by its own checks
+# Whole sign-off of the releases in production, 2.0 and 3.0, from their routed chips, each followed
+# by its own checks
 # A release's sign-off runs whatever the one before gave, and make stops at the end with the worst
 # code. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
+# The enable and swap paths of 2.0 are compared with those of the routed base of 1.3, so the base is
+# laid out and extracted first, without its fill or sign-off.
 signoff: python-packages
 	status=0; \
-	$(MAKE) signoff-sp || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) sp-extract || status=1; \
 	$(MAKE) signoff-g110 || status=1; \
+	$(MAKE) signoff-h512 || status=1; \
 	exit $$status
 
-# Every release: 1.0, ECO 1, 1.2, the base of 1.3, ECO 2 and 2.0
+# Every release: 1.0, ECO 1, 1.2, the base of 1.3, ECO 2, 2.0 and 3.0
 signoff-all: python-packages
 	status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) signoff-sp || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff || status=1; \
 	exit $$status
 
@@ -214,4 +218,4 @@ include h512/backend.mk
 include h512/bench_locked.mk
 include h512/probes.mk
 include h512/stream_proof.mk
--include h512/checks.mk
+include h512/checks.mk
