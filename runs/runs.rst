@@ -186,3 +186,21 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks (base), 5 nets routed (ECO 2), 0 (routing check, 2.0)
      - 0 (density rules included)
      - 630,119 (base and ECO 2), 632,756 (2.0)
+   * - 3.0 trial placement at 6.818 ns (runs/h512.rst)
+     - b7c5e20
+     - placement, ideal clocks, trial fill of the placed floorplan
+     - +0.169
+     - 0.000
+     - not read
+     - n/a
+     - n/a
+     - 567,764 (31,830 cells)
+   * - 3.0 record run, SIGNOFF PASS bbm_chip_h512, 29 checks (runs/h512.rst)
+     - 4a94a67
+     - filled GDS, sign-off with --record, own checks at 946c401
+     - +0.295 (func)
+     - 0.000
+     - +0.141 (func, slow)
+     - 0 edges short of tracks
+     - 0 (density rules included)
+     - 655,955
