@@ -7,6 +7,17 @@ Four releases stand (README.rst and doc/release.rst), and release 2.0, the 110 M
 
 Figures marked "hand-off run" were read from the views that ``make handoff`` wrote from the routed chip, and every later run prints them again in the file named beside each. Figures marked "plan" are derived in doc/plan.rst.
 
+Release 3.0
+-----------
+
+Release 3.0 (``bbm_chip_h512``, not yet released) is the function of release 2.0 for rings of 64 to 512 buckets, at the clocks of 2.0 and of 1.3. Its ports, their pads and their order on each side are those of 2.0, so a board built for 1.3 or 2.0 takes it, but the die is 2,556 um square (6.53 mm2) against 2,260 um, so the package's bond diagram changes with it. What differs:
+
+- Each side of the pad ring is 296 um longer, and I/O filler takes the added length. The west and north pads keep their distance from the north-west corner, so the digitizer group keeps its pitch around ``dig_dco`` and the dco spine its length. The east and south rows move by half the added length, so the stream and SPI pads stay beside their supply pairs and ``core_clk`` keeps its offset from the middle of the south edge.
+- After reset H is 256 and the part behaves as 2.0. To serve another ring, clear ``RUN``, wait for ``IDLE``, drain or acknowledge the last bank, then write H (64 to 512) to ``HARMONIC`` at 0x07 and read it back. A write refused because a run, a due bank or a frame is still going sets ``STATUS.REFUSED`` and keeps the old H. The chip then realigns on the next marker.
+- Templates and gains for buckets 256 to H-1 are written with command bit 3 set, and a bank of more than 256 buckets is read over SPI in two frames, buckets 0 to 255 with bit 3 clear and 256 to H-1 with bit 3 set, each from address 0. Acknowledge the bank after both. A stream frame carries 4 + 8H bytes, 4,100 at H = 512.
+- At the pads with 10 pF the stream keeps +0.322 ns of setup at slow and +0.585 ns of hold at fast, and at least +0.107 ns on either side at every corner, against the 5.5 ns that the receiver needs about each ``str_clk`` edge (``make h512-check-stream``, runs/h512.rst). The window is off centre at slow, where the data outputs spread over 0.58 ns.
+- The sustained workload at H = 512 takes 71.0 mW (71.049) at the grade's clocks, less than 2.0, because each memory half draws clock power only while it is accessed.
+
 Release 2.0
 -----------
 
