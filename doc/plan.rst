@@ -609,4 +609,4 @@ The power table of the derivative gives these groups against release 2.0, and th
 Outcome of the trial placement of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trial placement at 6.818 ns (commit b7c5e20, ``make h512-trial``, runs/h512.rst) has no failing endpoint: the worst core setup is +0.169 ns at slow with ideal clocks, a read of the high charge half of bank 1 through its half select, well inside the -0.34 ns at which the RTL would have been cut. No pipeline cut was therefore listed or written, and the derivative adds only the 49 register bits of its function (the wider tags and counters, ``HARMONIC``, the half selects and the bank select copies), about 0.4 mW. The read paths through the multiplexer keep 0.17 to 0.54 ns at placement, and the swap reaches the eight sum macros from the four bank select copies with +2.403 ns.
+The trial placement at 6.818 ns (commit b7c5e20, ``make h512-trial``, runs/h512.rst) has no failing endpoint: the worst core setup is +0.169 ns at slow with ideal clocks, a read of the high charge half of bank 1 through its half select, well inside the -0.34 ns at which the RTL would have been cut. No pipeline cut was therefore listed or written, and the derivative adds only the 49 register bits of its function (the wider tags and counters, ``HARMONIC``, the half selects and the bank select copies), and the power table puts the registers that are new by name at 0.394 mW against 0.219 mW for those that 2.0 had under other names. The read paths through the multiplexer keep 0.17 to 0.54 ns at placement, and the swap reaches the eight sum macros from the four bank select copies with +2.403 ns.
