@@ -75,7 +75,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.req_*", "u_core.u_spi_slave.late_toggle"]
 modes = ["func"]
-reason = "The SPI holding registers and toggles take rst_n alone, so that spi_cs_n never clears a request. Their release meets no sclk edge that loads them, because the frame logic stays blocked after rst_n until spi_cs_n has been high."
+reason = "The SPI holding registers and toggles take rst_n alone, so that spi_cs_n never clears a request. Their release meets no sclk edge that loads them, because they load only in a frame whose first sclk rise found the core out of reset, at least eight bits into that frame."
 
 [[crossing]]
 scheme = "reset"
@@ -89,14 +89,9 @@ from = ["u_core.u_host_bridge.ack_toggle", "u_core.u_regfile.rx_reset", "u_core.
 reason = "Toggles, a static level and the FIFO pointers in Gray code, each through a two-flop synchronizer."
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_spi_slave.u_block.clocked"]
-reason = "The frame mark, cleared asynchronously while spi_cs_n is high, enters the core clock through a two-flop synchronizer."
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_rx_fifo.storage"]
-reason = "FIFO words are read only at addresses that the synchronized write pointer shows written."
+reason = "FIFO words, each stored with the loss toggle as it was at its write, are read only at addresses that the synchronized write pointer shows written."
 
 [[crossing]]
 scheme = "qualified"
@@ -110,8 +105,14 @@ reason = "The request fields hold still until the core has answered and are take
 
 [[crossing]]
 scheme = "other"
+from = ["u_core.u_core_reset_sync.stage2"]
+to = ["u_core.u_spi_slave.u_block.taken"]
+reason = "The core reset clears the SPI frame flag asynchronously. Its release meets no sclk edge that changes the flag: the flag loads only at a frame's first sclk rise, from the core's release flag, which is still 0 in the core cycle after the core reset releases, and otherwise holds its value, so every edge near the release loads the reset value."
+
+[[crossing]]
+scheme = "other"
 from = ["u_core.u_spi_slave.u_block.released"]
-reason = "The frame release flag from the core clock rises only while spi_cs_n holds the frame logic in reset or before the first sclk rise of a frame, and falls only with rst_n."
+reason = "The core's release flag is sampled once a frame, at its first sclk rise, and is then held to the frame's end. It rises a core cycle after the core leaves reset and falls only with rst_n, so a first sclk rise that meets its rise takes the frame in full or ignores it in full, and the flag has settled long before the first request of the frame, eight bits later."
 
 # Registers that synthesis joined
 [[retimed]]

@@ -111,7 +111,7 @@ reason = "The request fields hold still until the core has answered and are take
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi_slave.u_block.released"]
-reason = "The frame release flag from the core clock rises only while spi_cs_n holds the frame logic in reset or before the first sclk rise of a frame, and falls only with rst_n."
+reason = "The frame release flag from the core clock rises at the first core edge at which the synchronized frame mark shows no sclk rise, and falls only with rst_n. Between frames and before the first sclk rise of a frame it releases the frame logic cleanly. In a frame whose spi_cs_n fell during rst_n, a first sclk rise in the two core cycles before that edge starts the frame logic one bit late, a fault of this release that the README lists."
 
 # Registers that synthesis joined
 [[retimed]]
