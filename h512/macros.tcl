@@ -164,9 +164,17 @@ foreach first $roles {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Block the channel between the backs of the phase and charge pairs of each bank
+# Where the pairs reach the core edge, the channel is blocked up to that edge, since the strips
+# below block the rest of the edge and would leave its end a pocket that no spare island reaches.
 foreach bank {0 1} {
   lassign $macro_box(u_acc_ph${bank}_low) x0 y0 x1 y1
   lassign $macro_box(u_acc_ch${bank}_high) bx0 by0 bx1 by1
+  if {$x0 - $macro_edge_gap - 0.01 <= $core_x0} {
+    set x0 $core_x0
+  }
+  if {$x1 + $macro_edge_gap + 0.01 >= $core_x1} {
+    set x1 $core_x1
+  }
   create_blockage -region [list $x0 $by1 $x1 $y0]
 }
 
