@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before the RTL was written, by re
    * - 16
      - ``rst_n`` released in the middle of a frame restarted the frame logic at bit 0, so the rest of a template write decoded as a command.
      - high
-     - A reset latch keeps the frame logic blocked after ``rst_n`` until the next ``spi_cs_n`` fall.
+     - The frame logic is reset by ``spi_cs_n`` alone and counts every frame from its first bit, and a flag set at the first sclk rise takes the frame only if the core was out of reset then. ``rst_n`` clears the flag, so the rest of a frame that it cuts is ignored (releases 2.0 and 3.0; in 1.0 to 1.3 a frame begun during ``rst_n`` can be taken one bit late).
      - ``spi_reset`` (rst_n pulsed in a burst write, the rest shaped like a fresh write)
    * - 17
      - With the neighbors' deconvolved samples in the correlation window, a uniform fill gives c_{-1} = c_{+1} for every arrival phase, because the lags -1 and +1 lie exactly one bucket apart, so the fit cannot see a common phase shift.

@@ -163,7 +163,7 @@ Runs, periods and banks
 
 The chip counts buckets on its own counter. A bucket whose index is 0 is a wrap, and turns are counted on wraps, never on the marker.
 
-Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. While it is not aligned it discards every bucket until one arrives with the marker set. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. In release 1.0, a marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker. Release 1.1 replaces this rule by the marker windows below.
+Alignment. After ``rst_n``, after a pipeline reset, after a receiver reset, after a FIFO overflow and after 8 core cycles in a row without an input word, the chip is not aligned. At the pins, words up to 6 core cycles apart keep alignment, and a gap of 11 core cycles or more between two words loses it. While the chip is not aligned it discards every bucket until one arrives with the marker set, and after a FIFO overflow only a word written after the last lost word can realign it. That bucket gets index 0 and the chip is aligned again. While aligned, a marker on a bucket whose index is not 0, or a bucket 0 without the marker, sets the sticky ``MARK_ERR`` flag and the count goes on. In release 1.0, a marker error in two turns in a row makes the chip unaligned, so it realigns on the next marker. Release 1.1 replaces this rule by the marker windows below.
 
 A marker one bucket off its place in release 1.0. Turns are judged from wrap to wrap of the chip's own counter, so a marker one bucket early and one bucket late are not treated alike:
 
@@ -343,7 +343,7 @@ State changes at a wrap:
 
 While the chip is not aligned, ``STATUS.STATE`` keeps the state in which alignment was lost, and the realigning marker changes it as a wrap does.
 
-A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at the wrap that starts the period (values above 12 count as 12). Its first turn writes each bucket's value in place of adding to it. At the wrap that ends a period, the bucket at the wrap already belongs to the new period: it takes the new bank, the first-turn tag and the new state. In the following core cycle, ownership of the two banks flips at all four accumulator memories. A run that is stopped always ends at a period end, so the last period is complete.
+A period is 2^N turns of ``ACCUMULATE``, with N from ``CONTROL.N`` sampled at the wrap that starts the period (values above 12 count as 12). Its first turn writes each bucket's value in place of adding to it. At the wrap that ends a period, the bucket at the wrap already belongs to the new period: it takes the new bank, the first-turn tag and the new state. In the following core cycle, ownership of the two banks flips at all four accumulator memories. ``STATUS`` shows the change of ``STATE`` first, then ``IDLE_BANK``, ``DUE`` and ``OVERRUN``, one core cycle apart. A run that is stopped always ends at a period end, so the last period is complete.
 
 Each bucket carries its bank and tags through the pipeline. A bucket of the old bank that is still in the pipeline at the swap is written into the old bank. Reads of the idle bank, by the stream or by SPI, wait until the last bucket of the old bank has been written, which takes about 45 core cycles after the swap.
 
@@ -354,7 +354,7 @@ Drain and overrun. At each swap the idle bank is due for draining. With ``CONTRO
 SPI
 ---
 
-The SPI port is mode 0, MSB first. A frame starts with the fall of ``spi_cs_n`` and ends with its rise. ``spi_cs_n`` must fall at least 20 ns before the first sclk rise.
+The SPI port is mode 0, MSB first. A frame starts with the fall of ``spi_cs_n`` and ends with its rise. ``spi_cs_n`` must fall at least 20 ns before the first sclk rise. Keep ``spi_cs_n`` high for at least 50 ns between frames.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ Command byte: bit 7 is the direction (1 for read), bits 2:0 the space, bits 6:3 
      - 64
      - read only
 
-Bursts. While ``spi_cs_n`` stays low, the frame goes on with the next word at the next address (modulo 256). A write word is written only when all its bits have arrived, so an unfinished word is dropped. Writes to read-only spaces are ignored.
+Bursts. While ``spi_cs_n`` stays low, the frame goes on with the next word at the next address (modulo 256). A write word is written only when all its bits have arrived, so an unfinished word is dropped. A register write takes effect within 10 core cycles of its last sclk rise. Writes to read-only spaces are ignored.
 
 Read timing. The chip fetches each word during the two dummy bytes, or during the previous word of a burst. If a word is not ready in time, ``spi_miso`` sends all ones for that word and the sticky ``SPI_LATE`` flag sets. A read of the idle bank right after a swap waits for the old bank's last write and is still ready within the two dummy bytes.
 
@@ -442,7 +442,7 @@ Word layouts:
 Registers
 ---------
 
-Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`` sets the reset values.
+Every register is 32 bits. Unlisted addresses, and unlisted bits of a register, read 0 and ignore writes. ``rst_n`` sets the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +485,7 @@ Every register is 32 bits. Unlisted addresses read 0 and ignore writes. ``rst_n`
      - RW
      - bits 11:0, ``COEF[1][j]``, j < ``TAPS``. Reset 1024 for j = TAPS/2, else 0.
 
-The reset coefficients pass the samples through unchanged. Reads of a coefficient give it sign-extended to 32 bits.
+The reset coefficients pass the samples through unchanged. A coefficient reads sign-extended to 32 bits, the one exception to the rule for unlisted bits.
 
 ``REGION_ON`` forces a region's clock on, for debugging: bit 6 the front end, bit 7 the correlator, bit 8 the accumulators, bit 9 the control region. With these bits at 0 the chip gates each region by itself. A region is clocked while the run state uses it, while buckets of its own are in flight, while the host or the stream needs its memories, and while a pipeline reset is active. The front end and correlator are used in ``FILL``, ``ACCUMULATE`` and ``EMPTY``, the accumulators in ``ACCUMULATE`` and ``EMPTY``. The control region is clocked whenever the run state is not ``IDLE``, a bank is due, ``STREAM_EN`` is set or the host calls. The status flags sit on the ungated branch, so no event is lost while a region is gated.
 
@@ -505,7 +505,7 @@ The reset coefficients pass the samples through unchanged. Reads of a coefficien
      - the bucket counter is aligned to the marker
    * - 3
      - ``IDLE_BANK``
-     - the bank that the stream and space 4 read
+     - the bank that the stream and space 4 read. Reset 1: bank 0 fills first.
    * - 4
      - ``DUE``
      - the idle bank has not been drained
@@ -537,7 +537,7 @@ The reset coefficients pass the samples through unchanged. Reads of a coefficien
      - ``RX_RESET``
      - the receiver reset is active
 
-Snapshot. Writing ``COMMAND.SNAP_ARM`` arms the snapshot. The next 256 aligned buckets from bucket 0 on are written to space 3, and ``SNAP_BUSY`` then clears. It works in every run state.
+Snapshot. Writing ``COMMAND.SNAP_ARM`` arms the snapshot. The next 256 aligned buckets from bucket 0 on are written to space 3, and ``SNAP_BUSY`` then clears. It works in every run state. A loss of alignment during the capture starts it again at the realigning marker.
 
 Stream
 ------
@@ -552,7 +552,7 @@ The stream sends each bank that is due while ``STREAM_EN`` is set, as one frame 
    * - 0
      - 0xB5
    * - 1
-     - bit 7 bank, bit 6 the period was restarted after a loss of alignment in the same run (a run start clears it), bit 5 a marker error seen on a bucket of the period (release 1.0: from the period's first wrap to its last turn; release 1.3: also the wrap that ends the period, if it has no marker), bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
+     - bit 7 bank, bit 6 this period started again after a loss of alignment (cleared at the next period end and at a run start), bit 5 a marker error seen on a bucket of the period (release 1.0: from the period's first wrap to its last turn; release 1.3: also the wrap that ends the period, if it has no marker), bit 4 ``STATUS.OVERRUN`` as the frame starts, bits 3:0 the period's N (at most 12)
    * - 2, 3
      - ``TURNS`` at the period's first turn, high byte first
    * - 4 + 8b to 11 + 8b
@@ -574,15 +574,15 @@ Resets
      - While in reset and after
    * - dco
      - ``CONTROL.RX_RESET``
-     - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. The core runs the FIFO empty, loses alignment and realigns on the first marker after the release.
+     - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. Words on the pins from the write's last sclk rise on may be lost, and the core loses alignment when the register sets. It runs the FIFO empty and realigns on the first marker after the release.
    * - core
      - ``CONTROL.PIPE_RESET``
-     - Valid bits, tags, run state, buckets in flight and drain state clear, ``DUE`` clears and a stream frame in progress ends after the current byte. ``IDLE_BANK`` is kept. A period in ``ACCUMULATE`` is lost and ``BROKEN`` sets. Registers, coefficients, memory contents and the FIFO read pointer are kept. The FIFO stops being read, so it overflows. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS`` (in the low 32 bits of a wider word, the rest 0), and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE`` and the chip realigns on the next marker.
+     - Valid bits, tags, run state, buckets in flight and drain state clear, ``DUE`` clears and a stream frame in progress ends after the current byte. ``IDLE_BANK`` is kept, except that a reset at the wrap that ends a period either stops the swap or follows it (see "Where requests meet"). A period in ``ACCUMULATE`` is lost and ``BROKEN`` sets. An armed snapshot is cancelled and ``SNAP_BUSY`` clears. Registers, coefficients, memory contents and the FIFO read pointer are kept. The input FIFO holds 8 words and stops being read, so it overflows and ``FIFO_OVF`` sets. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS`` (in the low 32 bits of a wider word, the rest 0), and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE``, and the chip drops the marked words still in the FIFO from before the loss and realigns on the first marker that arrives after the words lost during the reset. The run after the release starts anew, so its first period has header bit 6 clear. In releases 1.0 to 1.3, a marker among the last words in the FIFO can realign the chip, and ``MARK_ERR`` then sets.
    * - sclk
      - ``spi_cs_n`` high
-     - The frame logic (bit counter, shift register and ``spi_miso``) is held in reset. The request toggle and the holding registers are reset by ``rst_n`` only, so ``spi_cs_n`` may rise 10 ns after the last sclk rise of a write. A frame that was not finished writes nothing. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``. Start the first frame at least 100 ns after ``rst_n`` rises, while the core sees ``spi_cs_n`` high.
+     - The frame logic (bit counter, shift register and ``spi_miso``) is held in reset. The request toggle and the holding registers are reset by ``rst_n`` only, so ``spi_cs_n`` may rise 10 ns after the last sclk rise of a write. A frame that was not finished writes nothing. A write whose last sclk rise comes less than 15 core cycles before ``rst_n`` falls may be lost. After ``rst_n`` falls during a frame, the rest of that frame is ignored even once ``rst_n`` is high again, and the next frame starts at the next fall of ``spi_cs_n``. A frame is taken only if the core has left reset at its first sclk rise, and is otherwise ignored to its end. Start the first frame at least 100 ns after ``rst_n`` rises.
 
-Release after ``rst_n``. Each domain leaves reset on its own clock through a two-stage synchronizer. In the dco domain the receiver enable passes one more two-stage synchronizer, so the first word that enters the FIFO is the one on the pins at the fifth rising edge of ``dig_dco`` after ``rst_n`` rises, and every word before it is dropped. An edge that comes within the recovery time of the rise of ``rst_n`` may or may not count, so a receiver on the board should allow one edge more. After ``CONTROL.RX_RESET`` is cleared, the first word taken is on the pins at the third ``dig_dco`` rise after the register clears (the fourth, if the first rise comes within the synchronizer's settling time). The register clears about 25 ns after the last sclk rise of the write frame, so the first word taken is on the pins at about the sixth ``dig_dco`` rise after that sclk rise.
+Release after ``rst_n``. Each domain leaves reset on its own clock through a two-stage synchronizer. In the dco domain the receiver enable passes one more two-stage synchronizer, so the first word that enters the FIFO is the one on the pins at the fifth rising edge of ``dig_dco`` after ``rst_n`` rises, and every word before it is dropped. An edge that comes within the recovery time of the rise of ``rst_n`` may or may not count, so a receiver on the board should allow one edge more. After ``CONTROL.RX_RESET`` is cleared, the first word taken is on the pins at the third ``dig_dco`` rise after the register clears. The register clears 3 to 5 core cycles (22.5 to 37.5 ns) after the last sclk rise of the write frame, so that word is on the pins at the fifth, sixth or seventh ``dig_dco`` rise after that sclk rise. A synchronizer that settles late can make either count one higher.
 
 Where requests meet
 -------------------
@@ -606,7 +606,7 @@ Where requests meet
    * - ``RUN`` cleared and set again before the run has stopped
      - Only the value at each wrap counts.
    * - Any SPI access during ``rst_n``
-     - Nothing is accepted. A frame that has seen an sclk rise before ``rst_n`` rises is ignored up to the next fall of ``spi_cs_n``. A frame whose ``spi_cs_n`` fell during ``rst_n`` but whose first sclk rise comes after the release is either taken in full or ignored, never in part.
+     - Nothing is accepted. A frame that has seen an sclk rise before ``rst_n`` rises is ignored up to the next fall of ``spi_cs_n``. A frame whose ``spi_cs_n`` fell during ``rst_n`` is taken in full if its first sclk rise comes five core cycles or more after ``rst_n`` rises, and one whose first sclk rise comes earlier is either taken in full or ignored in full. In releases 1.0 to 1.3, such a frame can be taken one bit late if its first sclk rise comes within about two core cycles of the frame logic leaving reset.
    * - SPI access during the pipeline reset
      - As in the reset table.
    * - Digitizer words during the receiver reset
@@ -615,6 +615,8 @@ Where requests meet
      - The bit stays set.
    * - A ``CONTROL`` write in the cycle of a wrap
      - The wrap samples either the old or the new value; the order is free.
+   * - ``PIPE_RESET`` set at the wrap that ends a period
+     - Either the reset stops the swap, so ``IDLE_BANK`` is kept and ``OVERRUN`` does not set, or the swap completes first, so ``IDLE_BANK`` flips, ``OVERRUN`` sets if the bank was still due, and ``DUE`` then clears. In releases 1.0 to 1.3, a reset one or two core cycles after that wrap can flip ``IDLE_BANK`` without setting ``OVERRUN``.
    * - Coefficient writes while buckets flow
      - A bucket may use old and new coefficients mixed. Write them outside ``FILL``, ``ACCUMULATE`` and ``EMPTY`` for defined results.
    * - A burst read of space 4 that spans a swap
@@ -622,12 +624,14 @@ Where requests meet
    * - ``STREAM_EN`` cleared during a frame
      - The frame ends after the current byte and the bank stays due. It is sent again in full when ``STREAM_EN`` is set again.
    * - ``STREAM_EN`` set while a bank is due
-     - The frame starts at once.
+     - The first byte comes within 40 core cycles of the write's last sclk rise, or of the old bank's last write if that comes later.
+   * - ``DRAIN_ACK`` while the bank's frame is going out
+     - ``DUE`` clears at once, and the frame goes on to its end.
 
 The 110 MHz grade (release 2.0)
 -------------------------------
 
-Release 2.0 is the 110 MHz grade. It has the pins, pads, registers, addresses, memory spaces, frames and run control of release 1.3, and its ports behave as in release 1.3 in every case that this page gives, at the clocks of a ring with 110 MHz RF. The windows of the table in "Clock and timing at the pins" hold unchanged in ns. The grade adds no pipeline register, so every latency counted in core cycles, ``dig_dco`` rises or stream bytes is that of release 1.3, and only the times in ns follow the shorter periods. The grade also runs at the clocks of release 1.3, where the release 1.3 column holds.
+Release 2.0 is the 110 MHz grade. It has the pins, pads, registers, addresses, memory spaces, frames and run control of release 1.3, and its ports behave as in release 1.3 in every case that this page gives, at the clocks of a ring with 110 MHz RF, except where the page names releases 1.0 to 1.3. The windows of the table in "Clock and timing at the pins" hold unchanged in ns. The grade adds no pipeline register, so every latency counted in core cycles, ``dig_dco`` rises or stream bytes is that of release 1.3, and only the times in ns follow the shorter periods. The grade also runs at the clocks of release 1.3, where the release 1.3 column holds.
 
 .. list-table::
    :header-rows: 1
@@ -679,13 +683,13 @@ Release 2.0 is the 110 MHz grade. It has the pins, pads, registers, addresses, m
      - on the fifth ``dig_dco`` rise, 40 to 50 ns later
      - on the fifth ``dig_dco`` rise, 36.4 to 45.5 ns later
    * - ``CONTROL.RX_RESET`` clears after the last sclk rise of its write
-     - about 25 ns
-     - about 23 ns (the same core cycles)
+     - 3 to 5 core cycles, 22.5 to 37.5 ns
+     - 3 to 5 core cycles, 20.5 to 34.1 ns
    * - First word taken after ``RX_RESET`` clears
-     - third ``dig_dco`` rise after the register clears, about the sixth after that sclk rise
+     - third ``dig_dco`` rise after the register clears, the fifth to seventh after that sclk rise
      - the same rises
 
-The SPI timing (``spi_cs_n`` at least 20 ns before the first sclk rise and up to 10 ns after the last, the first frame at least 100 ns after ``rst_n``) and scan shift at 25 MHz are unchanged.
+The SPI timing (``spi_cs_n`` at least 20 ns before the first sclk rise, up to 10 ns after the last and at least 50 ns high between frames, the first frame at least 100 ns after ``rst_n``) and scan shift at 25 MHz are unchanged.
 
 The stream pins change on the same core edges as in release 1.3. A byte and ``str_frame`` change on every second core rise, and ``str_clk`` changes on the core rise between two of them, so each ``str_clk`` edge still lies midway between two byte changes. One difference shows after ``rst_n``. Release 1.3 holds its stream registers in reset through the first two rises of its divided launch clock, which starts to run when ``STREAM_EN`` is first set, while the grade's stream registers leave reset with the core. The grade's first ``str_clk`` edge therefore comes two core cycles (one byte) earlier, and at every later edge ``str_clk`` has the opposite level to that of release 1.3 until the next ``rst_n``. ``str_frame`` is low and ``str_data`` is 0 through those cycles, because no frame can start before the first swap, and a receiver that captures on both edges takes the same bytes.
 
@@ -709,7 +713,7 @@ At reset H is 256, and the derivative behaves as release 2.0 in every case that 
      - RW
      - bits 9:0, the harmonic number H. Reset 256. Reads 0 in every earlier release, so the value tells you which part you have.
 
-Writing ``HARMONIC``. A write is taken only while ``CONTROL.RUN`` is 0, ``STATUS.STATE`` is ``IDLE``, ``STATUS.DUE`` is clear and no stream frame is in progress, and only if the whole 32-bit word written lies from 64 to 512. Any other write is refused: the register keeps its value and the sticky ``STATUS.REFUSED`` sets, as for a write refused during a pipeline reset. These rules ensure that every bank is drained with the H that filled it. To change H, clear ``RUN``, wait for ``IDLE``, drain or acknowledge the last bank, and then write the new value.
+Writing ``HARMONIC``. A write is taken only while ``CONTROL.RUN`` is 0, ``STATUS.STATE`` is ``IDLE``, ``STATUS.DUE`` is clear and no stream frame is in progress (a frame is in progress until ``str_frame`` falls after its last byte), and only if the whole 32-bit word written lies from 64 to 512. Any other write is refused: the register keeps its value and the sticky ``STATUS.REFUSED`` sets, as for a write refused during a pipeline reset. These rules ensure that every bank is drained with the H that filled it. To change H, clear ``RUN``, wait for ``IDLE``, drain or acknowledge the last bank, and then write the new value.
 
 A taken write that changes H makes the chip unaligned at once, without ``MARK_ERR``. It discards buckets up to the next marker, which becomes bucket 0 of a turn of the new H. A taken write of the value that the register already holds changes nothing. ``TURNS`` goes on counting wraps through a change of H.
 
@@ -834,16 +838,16 @@ Times at H. The derivative adds no pipeline register, so every latency counted i
      - 36.4 to 45.5 ns
      - 36.4 to 45.5 ns
    * - ``CONTROL.RX_RESET`` clears after the last sclk rise of its write
-     - about 23 ns
-     - about 23 ns
-     - about 23 ns
-     - about 23 ns
+     - 3 to 5 core cycles
+     - 20.5 to 34.1 ns
+     - 20.5 to 34.1 ns
+     - 20.5 to 34.1 ns
    * - First word taken after ``RX_RESET`` clears
-     - third ``dig_dco`` rise after the register clears, about the sixth after that sclk rise
+     - third ``dig_dco`` rise after the register clears, the fifth to seventh after that sclk rise
      - the same rises
      - the same rises
      - the same rises
 
 Bounds on N. A stream frame takes about 12 turns and an SPI drain about 353 turns at every H from 64 to 512, because both grow with H as the turn does. The stream therefore needs N of 4 or more and SPI alone N of 9 or more, as in release 2.0. The SPI figure counts only the frames' bits, so leave room for the gaps between your frames and for the ``DRAIN_ACK`` write.
 
-The ``REFUSED`` bit of ``STATUS`` (bit 13) now also sets on a refused ``HARMONIC`` write. Release 3.0 keeps every other register, address, reset value and flag of release 2.0.
+The ``REFUSED`` bit of ``STATUS`` (bit 13) also sets on a refused ``HARMONIC`` write. Release 3.0 keeps every other register, address, reset value and flag of release 2.0.

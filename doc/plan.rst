@@ -206,7 +206,7 @@ The ``dco`` tree is a spine along the west edge from ``dig_dco``, which sits in 
 Resets
 ------
 
-``rst_n`` asserts asynchronously everywhere. Its release is synchronized by ``reset_sync`` in the core, dco and ``str_launch`` domains. The SPI frame logic is reset while ``spi_cs_n`` is high or ``rst_n`` is low, and a reset latch (``sg13g2_dlhrq_1``) keeps it blocked after ``rst_n`` until ``spi_cs_n`` has been high, so a frame cut by ``rst_n`` is ignored to its end. ``test_mode`` holds every reset released in scan shift. The FIFO pointers are reset only by ``rst_n``, on both sides at once. The pipeline reset and the receiver reset are register bits, described in the interface document.
+``rst_n`` asserts asynchronously everywhere. Its release is synchronized by ``reset_sync`` in the core, dco and ``str_launch`` domains. The SPI frame logic is reset while ``spi_cs_n`` is high, so it always counts a frame from its first bit. A flag in the sclk domain takes a frame only if the core was out of reset at the frame's first sclk rise, and ``rst_n`` clears it, so a frame is taken in full or ignored to its end, and the rest of a frame cut by ``rst_n`` is ignored. The flag samples the core's release once a frame, eight bits before the first request that it gates, so a release that meets the first sclk rise settles either way. This holds in releases 2.0 and 3.0. In releases 1.0 to 1.3 the frame logic is held in reset until the core has seen no sclk rise in the frame, which a first sclk rise within two core cycles of that moment can pass, so such a frame can be taken one bit late. ``test_mode`` holds every reset released in scan shift. The FIFO pointers are reset only by ``rst_n``, on both sides at once. The pipeline reset and the receiver reset are register bits, described in the interface document.
 
 Modes and scan
 --------------
