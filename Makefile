@@ -211,6 +211,7 @@ include g110/stream_proof.mk
 include g110/bench_9993.mk
 include g110/checks.mk
 include g110/handoff.mk
+include g110/resets_bench.mk
 include h512/h512.mk
 include h512/cases.mk
 include h512/layout.mk
