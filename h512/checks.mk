@@ -380,7 +380,8 @@ h512-report-checks: h512-netlist-checks h512-paths-checks h512-power-checks
 # equivalence target for the final netlist, so the proofs cover the synthesized and placed netlists.
 signoff-h512: h512-gds h512-extract
 	$(MAKE) h512-model h512-cases-check h512-stream-proof h512-stream-proof-bad h512-bench-locked \
-	  h512-bench-locked-netlist h512-bench-locked-bad h512-gate-probes h512-gate-probes-bad h512-equiv h512-checks
+	  h512-bench-locked-netlist h512-bench-locked-bad h512-gate-probes h512-gate-probes-bad h512-resets-bench \
+	  h512-resets-bench-bad h512-equiv h512-checks
 	status=0; signoff run $(H512_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) h512-report-checks && \
 	exit $$status
