@@ -7,7 +7,7 @@ H512_BACKEND_SCRIPTS := $(H512_SCRIPTS)/backend
 H512_BACKEND_DERIVED := $(H512_DERIVED) h512/derive_backend.py
 H512_BACKEND_SHARED := $(LP_BACKEND_SHARED) $(H512_BACKEND_DERIVED) g110/stream_clock.tcl
 
-.PHONY: h512-backend-scripts h512-center h512-spares h512-cts h512-post-cts h512-leaf h512-route h512-recover \
+.PHONY: h512-backend-scripts h512-center h512-spares h512-cts h512-post-cts h512-leaf h512-route h512-recover h512-capture-hold \
   h512-final h512-extract h512-gds h512-backend
 
 h512-backend-scripts: $(H512_BACKEND_SCRIPTS)/stamp
@@ -80,6 +80,17 @@ h512-recover: $(H512_RECOVER_DB)
 $(H512_RECOVER_DB): $(H512_ROUTE_DB) FORCE
 	$(call stage,$(H512_RECOVER_DIR),$(H512_ROUTE_DB) $(H512_SDC) $(SHIFT_SDC) lp/recover.tcl $(H512_BACKEND_SHARED),$(H512_RECOVER_DB) $(H512_RECOVER_DIR)/recover.def,env BBM_IN=$(H512_ROUTE_DB) BBM_SDC=$(H512_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(H512_RECOVER_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(H512_SCRIPTS)/lp/recover.tcl)
 
+# Capture hold on the routed chip
+# The stages before time func and shift alone, so hold of the capture mode is mended here, with a
+# share kept for the fill's coupling.
+H512_HOLD_DIR := $(H512_DIR)/capture_hold
+H512_HOLD_DB := $(H512_HOLD_DIR)/capture_hold.odb
+
+h512-capture-hold: $(H512_HOLD_DB)
+
+$(H512_HOLD_DB): $(H512_RECOVER_DB) FORCE
+	$(call stage,$(H512_HOLD_DIR),$(H512_RECOVER_DB) $(H512_SDC) $(SHIFT_SDC) constraints/h512_capture.sdc h512/capture_hold.tcl $(H512_BACKEND_SHARED),$(H512_HOLD_DB) $(H512_HOLD_DIR)/capture_hold.def,env BBM_IN=$(H512_RECOVER_DB) BBM_SDC=$(H512_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_CAPTURE_SDC=constraints/h512_capture.sdc BBM_OUT=$(H512_HOLD_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(H512_SCRIPTS)/h512/capture_hold.tcl)
+
 # Fill cells, checks and the views that sign-off reads, as for 2.0
 H512_FINAL_DIR := $(H512_DIR)/final
 H512_FINAL_DB := $(H512_FINAL_DIR)/final.odb
@@ -88,8 +99,8 @@ H512_FINAL_NETLIST := $(H512_FINAL_DIR)/$(TOP).v
 
 h512-final: $(H512_FINAL_DB)
 
-$(H512_FINAL_DB): $(H512_RECOVER_DB) FORCE
-	$(call stage,$(H512_FINAL_DIR),$(H512_RECOVER_DB) $(H512_SDC) $(SHIFT_SDC) flow/final.tcl $(H512_BACKEND_SHARED),$(H512_FINAL_DB) $(H512_FINAL_DEF) $(H512_FINAL_NETLIST),env BBM_IN=$(H512_RECOVER_DB) BBM_SDC=$(H512_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(H512_FINAL_DIR) BBM_TOP=$(TOP) BBM_THREADS=$(THREADS) $(PNR) -exit $(H512_SCRIPTS)/flow/final.tcl)
+$(H512_FINAL_DB): $(H512_HOLD_DB) FORCE
+	$(call stage,$(H512_FINAL_DIR),$(H512_HOLD_DB) $(H512_SDC) $(SHIFT_SDC) flow/final.tcl $(H512_BACKEND_SHARED),$(H512_FINAL_DB) $(H512_FINAL_DEF) $(H512_FINAL_NETLIST),env BBM_IN=$(H512_HOLD_DB) BBM_SDC=$(H512_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(H512_FINAL_DIR) BBM_TOP=$(TOP) BBM_THREADS=$(THREADS) $(PNR) -exit $(H512_SCRIPTS)/flow/final.tcl)
 
 # Parasitics of every corner
 H512_EXTRACT_DIR := $(H512_DIR)/extract
