@@ -220,3 +220,4 @@ include h512/bench_locked.mk
 include h512/probes.mk
 include h512/stream_proof.mk
 include h512/checks.mk
+include h512/handoff.mk
