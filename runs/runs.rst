@@ -204,3 +204,21 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 edges short of tracks
      - 0 (density rules included)
      - 655,955
+   * - 2.0 laid out anew with the reset mends, record run, SIGNOFF PASS bbm_chip_g110, 29 checks (runs/resets.rst)
+     - 3f3423a
+     - filled GDS, sign-off with --record, own checks, hand-off of 2.0 read back
+     - +0.313 (func)
+     - 0.000
+     - +0.129 (func, fast)
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 630,754
+   * - 3.0 laid out anew with the reset mends and the capture hold stage, record run, SIGNOFF PASS bbm_chip_h512, 29 checks (runs/resets.rst)
+     - 354090b
+     - filled GDS, sign-off with --record, own checks, hand-off of 3.0 read back in three modes
+     - +0.251 (func)
+     - 0.000
+     - +0.142 (func, fast); capture +0.422 at slow
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 665,433
