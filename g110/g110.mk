@@ -10,7 +10,7 @@ G110_DIR := $(BUILD)/g110
 # The ECO 1, power and ECO 2 patches over the 1.1 sources make the release 1.3 copy, and the grade's
 # patches go over it. G110_PATCHES lists them in order.
 G110_SRC := $(G110_DIR)/src
-G110_PATCHES := g110/rtl.patch g110/resets.patch g110/bench.patch
+G110_PATCHES := g110/rtl.patch g110/resets.patch g110/reset_order.patch g110/bench.patch
 G110_DESIGN := $(G110_DIR)/design.json
 G110_RTL = $(shell cat $(G110_DIR)/rtl.f)
 G110_CONFIG := signoff/bbm_chip_g110.toml

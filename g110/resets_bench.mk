@@ -52,7 +52,7 @@ G110_UNMENDED = $(G110_RESETS_DIR)/unmended
 g110-resets-bench-bad: FORCE
 	rm -rf $(G110_UNMENDED) && mkdir -p $(G110_UNMENDED)/src
 	@cp --parents $(ECO1_COPIED) $(G110_UNMENDED)/src
-	@for patch in $(LP_PATCHES) $(ECO2_PATCHES) $(filter-out g110/resets.patch,$(G110_PATCHES)); do \
+	@for patch in $(LP_PATCHES) $(ECO2_PATCHES) $(filter-out g110/resets.patch g110/reset_order.patch,$(G110_PATCHES)); do \
 	  echo "g110-resets-bench-bad: applying $$patch"; \
 	  patch -d $(G110_UNMENDED)/src -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
@@ -75,7 +75,7 @@ H512_UNMENDED = $(H512_RESETS_DIR)/unmended
 h512-resets-bench-bad: FORCE
 	rm -rf $(H512_UNMENDED) && mkdir -p $(H512_UNMENDED)/src/tests/cases/h512
 	@cp --parents $(ECO1_COPIED) $(H512_UNMENDED)/src
-	@for patch in $(LP_PATCHES) $(ECO2_PATCHES) $(filter-out g110/resets.patch,$(G110_PATCHES)) $(H512_PATCHES); do \
+	@for patch in $(LP_PATCHES) $(ECO2_PATCHES) $(filter-out g110/resets.patch g110/reset_order.patch,$(G110_PATCHES)) $(H512_PATCHES); do \
 	  echo "h512-resets-bench-bad: applying $$patch"; \
 	  patch -d $(H512_UNMENDED)/src -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
