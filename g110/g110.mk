@@ -177,8 +177,19 @@ g110-spares: $(G110_SPARES_DB)
 $(G110_SPARES_DB): $(G110_CENTER_DB) FORCE
 	$(call stage,$(G110_SPARES_DIR),$(G110_CENTER_DB) g110/spares.tcl sp/spares.tcl sp/settings.tcl $(SP_SHARED) g110/derive.py tools/tools.mk,$(G110_SPARES_DB) $(G110_SPARES_DIR)/spares.def $(G110_SPARES_DIR)/cells.tsv $(G110_SPARES_DIR)/islands.tsv,env BBM_IN=$(G110_CENTER_DB) BBM_OUT=$(G110_SPARES_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/g110/spares.tcl)
 
+# Stream pad wires apart from the registers' other loads
+G110_SPLIT_DIR := $(G110_DIR)/stream_split
+G110_SPLIT_DB := $(G110_SPLIT_DIR)/stream_split.odb
+
+.PHONY: g110-stream-split
+
+g110-stream-split: $(G110_SPLIT_DB)
+
+$(G110_SPLIT_DB): $(G110_SPARES_DB) FORCE
+	$(call stage,$(G110_SPLIT_DIR),$(G110_SPARES_DB) g110/stream_split.tcl $(FLOW_SHARED) g110/derive.py tools/tools.mk,$(G110_SPLIT_DB) $(G110_SPLIT_DIR)/stream_split.def,env BBM_IN=$(G110_SPARES_DB) BBM_OUT=$(G110_SPLIT_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/g110/stream_split.tcl)
+
 # Leaf gates, clock trees and timing repair, as for 1.2
-G110_CTS_IN ?= $(G110_SPARES_DB)
+G110_CTS_IN ?= $(G110_SPLIT_DB)
 G110_CTS_DIR := $(G110_DIR)/cts
 G110_CTS_DB := $(G110_CTS_DIR)/cts.odb
 G110_BACKEND_SHARED := $(LP_BACKEND_SHARED) g110/derive.py g110/stream_clock.tcl
