@@ -341,7 +341,7 @@ g110-early: $(G110_PLACE_DB)
 signoff-g110: g110
 	$(MAKE) g110-model g110-stream-proof g110-stream-proof-bad g110-flush g110-flush-bad g110-equiv g110-equiv-bad \
 	  g110-bench-9993 g110-bench-9993-netlist g110-bench-9993-bad g110-bench-sim g110-bench-sim-bad \
-	  g110-resets-bench g110-resets-bench-bad g110-checks
+	  g110-resets-bench g110-resets-bench-bad g110-order-bench g110-order-bench-bad g110-checks
 	status=0; signoff run $(G110_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) g110-report-checks && \
 	exit $$status

@@ -381,7 +381,7 @@ h512-report-checks: h512-netlist-checks h512-paths-checks h512-power-checks
 signoff-h512: h512-gds h512-extract
 	$(MAKE) h512-model h512-cases-check h512-stream-proof h512-stream-proof-bad h512-bench-locked \
 	  h512-bench-locked-netlist h512-bench-locked-bad h512-gate-probes h512-gate-probes-bad h512-resets-bench \
-	  h512-resets-bench-bad h512-equiv h512-checks
+	  h512-resets-bench-bad h512-order-bench h512-order-bench-bad h512-equiv h512-checks
 	status=0; signoff run $(H512_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) h512-report-checks && \
 	exit $$status
