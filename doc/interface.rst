@@ -574,7 +574,7 @@ Resets
      - While in reset and after
    * - dco
      - ``CONTROL.RX_RESET``
-     - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. Words on the pins from the write's last sclk rise on may be lost, and the core loses alignment when the register sets. It runs the FIFO empty and realigns on the first marker after the release.
+     - Capture and the FIFO write enable are held off, so no word enters the FIFO and ``dig_data`` is ignored. The FIFO pointers keep their values. Words on the pins from the write's last sclk rise on may be lost, and the core loses alignment when the register sets. It runs the FIFO empty and realigns on the first marker after the release. The words that reached the FIFO before the receiver stopped never realign the chip, also when a pipeline reset keeps them in the FIFO until both resets are cleared, in either order: no marker realigns the chip until the FIFO has run empty with ``RX_RESET`` clear. In releases 1.0 to 1.3 and in the release commit of 2.0, a marked word among them can realign the chip after a pipeline reset, and ``MARK_ERR`` then sets.
    * - core
      - ``CONTROL.PIPE_RESET``
      - Valid bits, tags, run state, buckets in flight and drain state clear, ``DUE`` clears and a stream frame in progress ends after the current byte. ``IDLE_BANK`` is kept, except that a reset at the wrap that ends a period either stops the swap or follows it (see "Where requests meet"). A period in ``ACCUMULATE`` is lost and ``BROKEN`` sets. An armed snapshot is cancelled and ``SNAP_BUSY`` clears. Registers, coefficients, memory contents and the FIFO read pointer are kept. The input FIFO holds 8 words and stops being read, so it overflows and ``FIFO_OVF`` sets. SPI reads of any address but ``CONTROL`` and ``STATUS`` return ``STATUS`` (in the low 32 bits of a wider word, the rest 0), and SPI writes to anything but ``CONTROL`` are refused and set ``REFUSED``. Writing 0 to ``PIPE_RESET`` ends the reset. The stream is silent. After the release the run state is ``IDLE``, and the chip drops the marked words still in the FIFO from before the loss and realigns on the first marker that arrives after the words lost during the reset. The run after the release starts anew, so its first period has header bit 6 clear. In releases 1.0 to 1.3, a marker among the last words in the FIFO can realign the chip, and ``MARK_ERR`` then sets.
@@ -616,7 +616,7 @@ Where requests meet
    * - A ``CONTROL`` write in the cycle of a wrap
      - The wrap samples either the old or the new value; the order is free.
    * - ``PIPE_RESET`` set at the wrap that ends a period
-     - Either the reset stops the swap, so ``IDLE_BANK`` is kept and ``OVERRUN`` does not set, or the swap completes first, so ``IDLE_BANK`` flips, ``OVERRUN`` sets if the bank was still due, and ``DUE`` then clears. In releases 1.0 to 1.3, a reset one or two core cycles after that wrap can flip ``IDLE_BANK`` without setting ``OVERRUN``.
+     - Either the reset stops the swap, so ``IDLE_BANK`` is kept and ``OVERRUN`` does not set, or the swap completes first, so ``IDLE_BANK`` flips, ``OVERRUN`` sets if the bank was still due, and ``DUE`` then clears. In either case the bank that fills next is the one that ``IDLE_BANK`` does not name. In releases 1.0 to 1.3, a reset one or two core cycles after that wrap can flip ``IDLE_BANK`` without setting ``OVERRUN``.
    * - Coefficient writes while buckets flow
      - A bucket may use old and new coefficients mixed. Write them outside ``FILL``, ``ACCUMULATE`` and ``EMPTY`` for defined results.
    * - A burst read of space 4 that spans a swap
