@@ -59,9 +59,12 @@ proc slack_line {} {
   }] ", "]
 }
 
-# Mend hold on the routed chip
-# The margins are those of the recovery stage, and setup keeps what recovery left.
-set setup_margin 0.2
+# Mend hold on the routed chip, and setup to a wider margin
+# The layout reads the kit's standard-cell Liberty, and sign-off the platform's older revision, which
+# is faster on long logic paths. With the recovery stage's setup margin of 0.2 ns the worst path
+# with the kit's Liberty read +0.284 ns at slow against sign-off's +0.391 ns, more than the 80 ps
+# that the hand-off allows, so setup is repaired here to 0.35 ns.
+set setup_margin 0.35
 set hold_margin 0.1
 set rules [file join $pdk_root ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 set_routing_layers -signal $signal_layers
