@@ -222,3 +222,30 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 (routing check)
      - 0 (density rules included)
      - 665,433
+   * - 2.0 laid out anew with the reset-order mend and the stream split, record run, SIGNOFF PASS bbm_chip_g110, 29 checks (runs/reset_order.rst)
+     - 1b1ba76
+     - filled GDS, sign-off with --record, own checks, hand-off of 2.0 read back
+     - +0.260 (func)
+     - 0.000
+     - +0.142 (func, fast)
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 631,406
+   * - 3.0 laid out anew with the reset-order mend, record run, SIGNOFF PASS bbm_chip_h512, 29 checks; hand-off read-back with the kit's Liberty 107 ps off, over its 80 ps (runs/reset_order.rst)
+     - 1a38ff3
+     - filled GDS, sign-off with --record, own checks, hand-off read-back failed
+     - +0.391 (func)
+     - 0.000
+     - +0.139 (func, fast); capture +0.414 at slow
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 661,370
+   * - 3.0 with setup repaired to 0.35 ns on the routed chip, record run, SIGNOFF PASS bbm_chip_h512, 29 checks (runs/reset_order.rst)
+     - 0c7ad4e
+     - filled GDS, sign-off with --record, own checks, hand-off of 3.0 read back in three modes
+     - +0.396 (func)
+     - 0.000
+     - +0.139 (func, fast); capture +0.415 at slow
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 661,420
