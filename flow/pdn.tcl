@@ -215,19 +215,40 @@ proc via_boxes {box along} {
       lappend boxes [list $x0 $from $x1 $to]
     }
   }
-  if {![llength $boxes]} {
-    error "pdn: other vias leave no room for a via at $box"
-  }
   return $boxes
 }
 
-# Draw the arrays of one link over an overlap of the two top metals
+# Draw the arrays of one finger over an overlap of the two top metals, and count them
+# A finger over a ring corner may find no room between the corner's arrays; the link as a whole
+# must find some.
 proc link_vias {swire box along name} {
   set index 0
   foreach part [via_boxes $box $along] {
     top_via $swire $part ${name}_$index
     incr index
   }
+  return $index
+}
+
+# Split a link's stretch into fingers
+# Equal fingers of at most link_finger_width with link_finger_gap between them, on the 5 nm grid,
+# so that no link, with the ring side and the pad's bus that it crosses, is wide enough to need slits.
+proc fingers {from to} {
+  set grid 5
+  set most [dbu $::link_finger_width]
+  set gap [dbu $::link_finger_gap]
+  set count [expr {int(ceil(double($to - $from + $gap) / ($most + $gap)))}]
+  set width [expr {(($to - $from - ($count - 1) * $gap) / $count) / $grid * $grid}]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$from + $index * ($width + $gap)}]
+    set end [expr {$index == $count - 1 ? $to : $start + $width}]
+    if {$end - $start > $most} {
+      error "pdn: a finger of [microns [expr {$end - $start}]] um is wider than $::link_finger_width um"
+    }
+    lappend result [list $start $end]
+  }
+  return $result
 }
 
 # Link one supply pad to its ring side
@@ -288,19 +309,37 @@ proc link_pad {pad side net_name pin_name} {
     error "pdn: no room to link [$pad getName] to the $net_name ring"
   }
 
-  # Draw the link and its vias
+  # Draw the link as fingers, each with its vias
   set swire [odb::dbSWire_create $net ROUTED]
-  lassign $link x0 y0 x1 y1
-  odb::dbSBox_create $swire [$::supply_tech findLayer $link_layer] $x0 $y0 $x1 $y1 STRIPE
   set along [expr {$vertical ? "x" : "y"}]
-  if {$ring_layer ne $link_layer} {
-    link_vias $swire [box_and $link $ring] $along "[$pad getName]_ring_via"
+  set finger_list [fingers {*}$stretch]
+  set index 0
+  set links {}
+  set ring_arrays 0
+  set land_arrays 0
+  foreach finger $finger_list {
+    lassign $finger from to
+    if {$vertical} {
+      set part [list $from [lindex $link 1] $to [lindex $link 3]]
+    } else {
+      set part [list [lindex $link 0] $from [lindex $link 2] $to]
+    }
+    lappend links $part
+    lassign $part x0 y0 x1 y1
+    odb::dbSBox_create $swire [$::supply_tech findLayer $link_layer] $x0 $y0 $x1 $y1 STRIPE
+    if {$ring_layer ne $link_layer} {
+      incr ring_arrays [link_vias $swire [box_and $part $ring] $along "[$pad getName]_ring_via_$index"]
+    }
+    if {$land_layer ne $link_layer} {
+      incr land_arrays [link_vias $swire [box_and $part $land] $along "[$pad getName]_pin_via_$index"]
+    }
+    incr index
   }
-  if {$land_layer ne $link_layer} {
-    link_vias $swire [box_and $link $land] $along "[$pad getName]_pin_via"
+  if {($ring_layer ne $link_layer && !$ring_arrays) || ($land_layer ne $link_layer && !$land_arrays)} {
+    error "pdn: other vias leave no room to join the link of [$pad getName]"
   }
 
-  # Pin the net where the link lands on the pad, on the pad's own layer for every pad of the net
+  # Pin the net where the fingers land on the pad, on the pad's own layer for every pad of the net
   set bterm [$::supply_block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -308,11 +347,17 @@ proc link_pad {pad side net_name pin_name} {
     $bterm setSigType [$net getSigType]
   }
   set bpin [odb::dbBPin_create $bterm]
-  lassign [box_and $link $land] px0 py0 px1 py1
-  odb::dbBox_create $bpin [$::supply_tech findLayer $land_layer] $px0 $py0 $px1 $py1
+  foreach part $links {
+    lassign [box_and $part $land] px0 py0 px1 py1
+    odb::dbBox_create $bpin [$::supply_tech findLayer $land_layer] $px0 $py0 $px1 $py1
+  }
   $bpin setPlacementStatus FIRM
-  puts [format "pdn: %s linked to the %s ring on %s, %.1f um wide" [$pad getName] $net_name $link_layer \
-    [microns [expr {[lindex $stretch 1] - [lindex $stretch 0]}]]]
+  set widths {}
+  foreach finger $finger_list {
+    lappend widths [format %.2f [microns [expr {[lindex $finger 1] - [lindex $finger 0]}]]]
+  }
+  puts [format "pdn: %s linked to the %s ring on %s, %.1f um across, fingers of %s um" [$pad getName] \
+    $net_name $link_layer [microns [expr {[lindex $stretch 1] - [lindex $stretch 0]}]] [join $widths {, }]]
 }
 
 # Link the core supply pads

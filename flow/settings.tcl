@@ -82,6 +82,10 @@ set tm2_strap_offset 25.0
 set m5_strap_width 3.0
 set m5_strap_pitch 14.0
 set m5_strap_offset 2.0
+# Pad links: top metal wider than 30 um both ways needs slits by the kit's rules, so each link
+# is drawn as fingers of at most this width with this gap between them
+set link_finger_width 20.0
+set link_finger_gap 3.0
 set ir_power_mw 100.0
 set ir_macro_mw 2.0
 set ir_supply_volts 1.2
