@@ -281,7 +281,32 @@ g110-paths-13-bad: g110-paths-13
 
 # Every own check of the grade that needs no sign-off report
 g110-checks: g110-check-clock g110-check-clock-bad g110-check-stream g110-check-stream-bad g110-check-floorplan \
-  g110-enables g110-check-spares g110-check-spares-bad g110-paths-13 g110-paths-13-bad
+  g110-enables g110-check-spares g110-check-spares-bad g110-paths-13 g110-paths-13-bad g110-slits g110-slits-bad
+
+# The kit's slit rules over the whole die
+# Sign-off leaves the kit's extra rules out of this chip's runs, as at a release above 10,000 cells,
+# and with them the slit rules; flow/slits.py runs the kit's extra deck on the chip's metal layers
+# and fails on any slit marker. The bad copy adds a 40 um TopMetal2 square and must fail on
+# Slt.c.TM2 alone, with one marker.
+G110_SLITS_DIR := $(G110_DIR)/slits
+G110_SLITS_RUN := $(GDS_PYTHON) flow/slits.py $(G110_GDS) $(G110_SLITS_DIR)/good --threads $(THREADS)
+G110_SLITS_BAD_RUN := if $(GDS_PYTHON) flow/slits.py $(G110_GDS) $(G110_SLITS_DIR)/bad --bad --threads $(THREADS) \
+  > $(G110_SLITS_DIR)/bad.txt 2>&1; then cat $(G110_SLITS_DIR)/bad.txt; echo "g110-slits-bad: the copy passed"; exit 1; fi; \
+  cat $(G110_SLITS_DIR)/bad.txt; grep -q "^slits: Slt.c.TM2: 1 markers" $(G110_SLITS_DIR)/bad.txt && \
+  grep -q "^slits: FAIL 1 markers of 1 slit rules" $(G110_SLITS_DIR)/bad.txt && \
+  echo "g110-slits-bad: the copy fails as it must, on Slt.c.TM2 alone"
+
+.PHONY: g110-slits g110-slits-bad
+
+g110-slits:
+	$(call g110_built,$(G110_GDS),run make g110)
+	$(call stage,$(G110_SLITS_DIR)/good,$(G110_GDS) flow/slits.py,$(G110_SLITS_DIR)/good/counts.txt,$(G110_SLITS_RUN))
+	@grep "^slits:" $(G110_SLITS_DIR)/good/log.txt
+
+g110-slits-bad:
+	$(call g110_built,$(G110_GDS),run make g110)
+	$(call stage,$(G110_SLITS_DIR)/bad,$(G110_GDS) flow/slits.py,$(G110_SLITS_DIR)/bad/counts.txt,$(G110_SLITS_BAD_RUN))
+	@grep "slits" $(G110_SLITS_DIR)/bad/log.txt | tail -3
 
 # The checks that run after the grade's sign-off
 g110-report-checks: g110-netlist-checks g110-bench-checks g110-paths-checks

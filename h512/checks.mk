@@ -369,7 +369,32 @@ h512-power-checks: h512-power-table h512-power-table-bad h512-power-locked
 # Every own check of the derivative that needs no sign-off report
 h512-checks: h512-check-clock h512-check-clock-bad h512-check-stream h512-check-stream-bad h512-check-floorplan \
   h512-check-floorplan-bad h512-check-floorplan-final h512-enables h512-check-spares h512-check-spares-bad \
-  h512-paths-20 h512-paths-20-bad
+  h512-paths-20 h512-paths-20-bad h512-slits h512-slits-bad
+
+# The kit's slit rules over the whole die
+# Sign-off leaves the kit's extra rules out of this chip's runs, as at a release above 10,000 cells,
+# and with them the slit rules; flow/slits.py runs the kit's extra deck on the chip's metal layers
+# and fails on any slit marker. The bad copy adds a 40 um TopMetal2 square and must fail on
+# Slt.c.TM2 alone, with one marker.
+H512_SLITS_DIR := $(H512_DIR)/slits
+H512_SLITS_RUN := $(GDS_PYTHON) flow/slits.py $(H512_GDS) $(H512_SLITS_DIR)/good --threads $(THREADS)
+H512_SLITS_BAD_RUN := if $(GDS_PYTHON) flow/slits.py $(H512_GDS) $(H512_SLITS_DIR)/bad --bad --threads $(THREADS) \
+  > $(H512_SLITS_DIR)/bad.txt 2>&1; then cat $(H512_SLITS_DIR)/bad.txt; echo "h512-slits-bad: the copy passed"; exit 1; fi; \
+  cat $(H512_SLITS_DIR)/bad.txt; grep -q "^slits: Slt.c.TM2: 1 markers" $(H512_SLITS_DIR)/bad.txt && \
+  grep -q "^slits: FAIL 1 markers of 1 slit rules" $(H512_SLITS_DIR)/bad.txt && \
+  echo "h512-slits-bad: the copy fails as it must, on Slt.c.TM2 alone"
+
+.PHONY: h512-slits h512-slits-bad
+
+h512-slits:
+	$(call g110_built,$(H512_GDS),run make h512-gds)
+	$(call stage,$(H512_SLITS_DIR)/good,$(H512_GDS) flow/slits.py,$(H512_SLITS_DIR)/good/counts.txt,$(H512_SLITS_RUN))
+	@grep "^slits:" $(H512_SLITS_DIR)/good/log.txt
+
+h512-slits-bad:
+	$(call g110_built,$(H512_GDS),run make h512-gds)
+	$(call stage,$(H512_SLITS_DIR)/bad,$(H512_GDS) flow/slits.py,$(H512_SLITS_DIR)/bad/counts.txt,$(H512_SLITS_BAD_RUN))
+	@grep "slits" $(H512_SLITS_DIR)/bad/log.txt | tail -3
 
 # The checks that run after the derivative's sign-off
 h512-report-checks: h512-netlist-checks h512-paths-checks h512-power-checks
