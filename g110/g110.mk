@@ -369,13 +369,16 @@ g110-flush-bad: $(G110_DESIGN)
 	  fi; \
 	done
 
-# Pictures of the grade's final layout: the die, and the stream registers at the east edge
+# Pictures of the grade's final layout: the die, the stream registers at the east edge, and the
+# south supply pads with the fingers that link them to the core ring
 .PHONY: g110-picture
 
 g110-picture: $(G110_FINAL_DB)
 	env BBM_DEF=$(G110_FINAL_DEF) BBM_PICTURE=$(G110_FINAL_DIR)/final.png BBM_RESOLUTION=2.0 $(VIEW) flow/picture.tcl
 	env BBM_DEF=$(G110_FINAL_DEF) BBM_PICTURE=$(G110_FINAL_DIR)/stream.png BBM_RESOLUTION=0.5 \
 	  BBM_AREA="1700 520 1960 1380" $(VIEW) flow/picture.tcl
+	env BBM_DEF=$(G110_FINAL_DEF) BBM_PICTURE=$(G110_FINAL_DIR)/links.png BBM_RESOLUTION=0.4 BBM_SUPPLY=1 \
+	  BBM_AREA="920 240 1420 420" $(VIEW) flow/picture.tcl
 
 # The grade's bench in the four-state simulator at the grade's and the 99.93 MHz core periods
 # Sign-off runs the bench in the two-state simulator at the grade's clocks alone. The faulty copy

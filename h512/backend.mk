@@ -167,11 +167,14 @@ h512-check-clock-bad: h512-clock-report
 	  fi; \
 	done
 
-# Picture of the final layout
+# Pictures of the final layout: the die, and the south supply pads with the fingers that link them
+# to the core ring
 .PHONY: h512-final-picture
 
 h512-final-picture: $(H512_FINAL_DB)
 	env BBM_DEF=$(H512_FINAL_DEF) BBM_PICTURE=$(H512_FINAL_DIR)/final.png BBM_RESOLUTION=2.0 $(VIEW) flow/picture.tcl
+	env BBM_DEF=$(H512_FINAL_DEF) BBM_PICTURE=$(H512_FINAL_DIR)/links.png BBM_RESOLUTION=0.4 BBM_SUPPLY=1 \
+	  BBM_AREA="1100 240 1520 400" $(VIEW) flow/picture.tcl
 
 # Slack and electrical checks of sign-off on the final layout
 .PHONY: h512-signoff-try
