@@ -140,6 +140,19 @@ proc top_via {swire box name} {
   set space [dbu 1.06]
   set enclosure [dbu 0.55]
   lassign $box x0 y0 x1 y1
+  # The array is centred on the box, so the box is cut to the kit's 5 nm grid with its centre on it,
+  # which puts every cut edge on the grid
+  set grid 5
+  set x0 [expr {int(ceil(double($x0) / $grid)) * $grid}]
+  set y0 [expr {int(ceil(double($y0) / $grid)) * $grid}]
+  set x1 [expr {int(floor(double($x1) / $grid)) * $grid}]
+  set y1 [expr {int(floor(double($y1) / $grid)) * $grid}]
+  if {(($x0 + $x1) / $grid) % 2} {
+    set x1 [expr {$x1 - $grid}]
+  }
+  if {(($y0 + $y1) / $grid) % 2} {
+    set y1 [expr {$y1 - $grid}]
+  }
   set columns [expr {($x1 - $x0 - 2 * $enclosure + $space) / ($cut + $space)}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure + $space) / ($cut + $space)}]
   if {$columns < 1 || $rows < 1} {
