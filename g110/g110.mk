@@ -240,8 +240,21 @@ g110-recover: $(G110_RECOVER_DB)
 $(G110_RECOVER_DB): $(G110_ROUTE_DB) FORCE
 	$(call stage,$(G110_RECOVER_DIR),$(G110_ROUTE_DB) $(G110_SDC) $(SHIFT_SDC) lp/recover.tcl $(G110_BACKEND_SHARED),$(G110_RECOVER_DB) $(G110_RECOVER_DIR)/recover.def,env BBM_IN=$(G110_ROUTE_DB) BBM_SDC=$(G110_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(G110_RECOVER_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/lp/recover.tcl)
 
+# Antennas left on the routed chip
+# The recovery stage leaves antenna violations on nets kept from repair, such as the tie nets of
+# spare flip-flops; this stage bridges them on their routes and fails on any violation left.
+G110_ANTENNA_DIR := $(G110_DIR)/antennas
+G110_ANTENNA_DB := $(G110_ANTENNA_DIR)/antennas.odb
+
+.PHONY: g110-antennas
+
+g110-antennas: $(G110_ANTENNA_DB)
+
+$(G110_ANTENNA_DB): $(G110_RECOVER_DB) FORCE
+	$(call stage,$(G110_ANTENNA_DIR),$(G110_RECOVER_DB) g110/antennas.tcl $(G110_BACKEND_SHARED),$(G110_ANTENNA_DB) $(G110_ANTENNA_DIR)/antennas.def,env BBM_IN=$(G110_RECOVER_DB) BBM_OUT=$(G110_ANTENNA_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/g110/antennas.tcl)
+
 # Fill cells, checks and the views that sign-off reads, as for 1.0
-G110_FINAL_IN ?= $(G110_RECOVER_DB)
+G110_FINAL_IN ?= $(G110_ANTENNA_DB)
 G110_FINAL_DIR := $(G110_DIR)/final
 G110_FINAL_DB := $(G110_FINAL_DIR)/final.odb
 G110_FINAL_DEF := $(G110_FINAL_DIR)/$(TOP).def
