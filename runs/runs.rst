@@ -249,3 +249,39 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 (routing check)
      - 0 (density rules included)
      - 661,420
+   * - 3.0 with finger links to the supply pads, record run, sign-off drc failed on 552 off-grid TopVia2 cuts, stopped after it (runs/slits.rst)
+     - d183cba
+     - filled GDS, sign-off with --record, stopped
+     - not read
+     - not read
+     - not read
+     - 0 (routing check)
+     - 552 (topvia2_drw_Offgrid)
+     - not read
+   * - 2.0 with finger links, record run, sign-off antenna failed on two tie nets of spare flip-flops (runs/slits.rst)
+     - dca09b5
+     - filled GDS, sign-off with --record, own checks
+     - +0.258 (func)
+     - 0.000
+     - +0.146 (func, fast)
+     - 0 (routing check)
+     - 0 (density rules included)
+     - 631,526
+   * - 3.0 with finger links and vias on the grid, record run, SIGNOFF PASS bbm_chip_h512, 29 checks (runs/slits.rst)
+     - 85ab248
+     - filled GDS, sign-off with --record, own checks, hand-off of 3.0 read back in three modes
+     - +0.387 (func)
+     - 0.000
+     - +0.140 (func, fast); capture +0.433 at slow
+     - 0 (routing check)
+     - 0 (density rules included; slit rules of the extra deck 0)
+     - 662,378
+   * - 2.0 with finger links and the antenna stage, record run, SIGNOFF PASS bbm_chip_g110, 29 checks (runs/slits.rst)
+     - 40a94cf
+     - filled GDS, sign-off with --record, own checks, hand-off of 2.0 read back
+     - +0.258 (func)
+     - 0.000
+     - +0.146 (func, fast)
+     - 0 (routing check)
+     - 0 (density rules included; slit rules of the extra deck 0)
+     - 631,526
