@@ -302,7 +302,7 @@ Macros are never turned by 90 degrees, and their pins face the logic that they s
 Power
 -----
 
-Metal1 carries the rails. Metal5 straps run over every macro to reach its Metal4 supply pins. TopMetal1 carries vertical straps and TopMetal2 horizontal straps and the core ring, fed only from the VDD and VSS pads. Each supply pad joins the ring through fingers of at most 20 um, 3 um apart: the kit's rules want slits in top metal that is wider than 30 um both ways, and fingers need none. Signals use Metal1 to TopMetal1, and TopMetal2 carries power alone. The static drop is at most 2.5% on each rail. The chip is one level, so the whole limit belongs to it.
+Metal1 carries the rails. Metal5 straps run over every macro to reach its Metal4 supply pins. TopMetal1 carries vertical straps and TopMetal2 horizontal straps and the core ring, fed only from the VDD and VSS pads. Each supply pad joins the ring through fingers of at most 20 um, 5 um apart: the kit's rules want slits in top metal that is wider than 30 um both ways, and fingers need none; the gap is the 5 um that the kit's TM2.bR wants beside TopMetal2 lines wider than 5 um over a run of more than 50 um. Signals use Metal1 to TopMetal1, and TopMetal2 carries power alone. The static drop is at most 2.5% on each rail. The chip is one level, so the whole limit belongs to it.
 
 Idle power is the standard-cell power with the front end, correlator and accumulators gated and no beam, on the sustained workload's activity. It must be at most 15% of full load. In idle only the dco domain, the always-on branch and the control region when the host calls are clocked.
 

@@ -245,7 +245,8 @@ proc link_vias {swire box along name} {
 
 # Split a link's stretch into fingers
 # Equal fingers of at most link_finger_width with link_finger_gap between them, on the 5 nm grid,
-# so that no link, with the ring side and the pad's bus that it crosses, is wide enough to need slits.
+# so that no link, with the ring side and the pad's bus that it crosses, is wide enough to need slits,
+# and no two fingers stand closer than TM2.bR allows beside their long run.
 proc fingers {from to} {
   set grid 5
   set most [dbu $::link_finger_width]

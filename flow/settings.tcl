@@ -83,9 +83,11 @@ set m5_strap_width 3.0
 set m5_strap_pitch 14.0
 set m5_strap_offset 2.0
 # Pad links: top metal wider than 30 um both ways needs slits by the kit's rules, so each link
-# is drawn as fingers of at most this width with this gap between them
+# is drawn as fingers of at most this width with this gap between them. The kit's TM2.bR wants
+# 5 um between TopMetal2 lines wider than 5 um that run side by side for more than 50 um, as
+# fingers do; the same gap serves TopMetal1.
 set link_finger_width 20.0
-set link_finger_gap 3.0
+set link_finger_gap 5.0
 set ir_power_mw 100.0
 set ir_macro_mw 2.0
 set ir_supply_volts 1.2
