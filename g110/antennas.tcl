@@ -17,11 +17,15 @@ if {$before > 0} {
   repair_antennas sg13g2_antennanp -jumper_only
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc [file join $::env(BBM_OUT) route_drc.rpt] -verbose 1
-}
-set violations [detailed_route_num_drvs]
-set after [check_antennas -report_file [file join $::env(BBM_OUT) antenna.rpt]]
-puts "antennas: after, $after antenna violations and $violations routing violations"
-if {$after > 0 || $violations > 0} {
-  error "antennas: $after antenna violations and $violations routing violations left"
+  set violations [detailed_route_num_drvs]
+  set after [check_antennas -report_file [file join $::env(BBM_OUT) antenna.rpt]]
+  puts "antennas: after, $after antenna violations and $violations routing violations"
+  if {$after > 0 || $violations > 0} {
+    error "antennas: $after antenna violations and $violations routing violations left"
+  }
+} else {
+  # Nothing to bridge: the routes stay as the recovery stage left them, and the final stage
+  # judges them with the router's own check
+  puts "antennas: nothing to repair, routes unchanged"
 }
 write_stage antennas
