@@ -244,25 +244,83 @@ proc link_vias {swire box along name} {
 }
 
 # Split a link's stretch into fingers
-# Equal fingers of at most link_finger_width with link_finger_gap between them, on the 5 nm grid,
-# so that no link, with the ring side and the pad's bus that it crosses, is wide enough to need slits,
-# and no two fingers stand closer than TM2.bR allows beside their long run.
-proc fingers {from to} {
+# Fingers of at most link_finger_width with link_finger_gap between them, on the 5 nm grid, so that
+# no link, with the ring side and the pad's bus that it crosses, is wide enough to need slits, and no
+# two fingers stand closer than TM2.bR allows beside their long run. Covers are the spans across the
+# link of the net's own shapes on the link's layer, such as the ring side or a strap that ends over
+# the link: a gap lies wholly inside a cover or clear of it, since a cover's edge inside a gap
+# would leave a notch narrower than the layer's spacing. The fingers are as equal as the covers
+# allow, and as few as fit.
+proc fingers {from to covers} {
   set grid 5
   set most [dbu $::link_finger_width]
   set gap [dbu $::link_finger_gap]
-  set count [expr {int(ceil(double($to - $from + $gap) / ($most + $gap)))}]
-  set width [expr {(($to - $from - ($count - 1) * $gap) / $count) / $grid * $grid}]
-  set result {}
-  for {set index 0} {$index < $count} {incr index} {
-    set start [expr {$from + $index * ($width + $gap)}]
-    set end [expr {$index == $count - 1 ? $to : $start + $width}]
-    if {$end - $start > $most} {
-      error "pdn: a finger of [microns [expr {$end - $start}]] um is wider than $::link_finger_width um"
+  # Narrower fingers would hold too few vias
+  set least [dbu 5]
+  set first [expr {int(ceil(double($to - $from + $gap) / ($most + $gap)))}]
+  for {set count $first} {$count <= $first + 3} {incr count} {
+    set result {}
+    set start $from
+    for {set index 1} {$index < $count} {incr index} {
+      # Aim at equal fingers over what is left, within the width limits of this finger
+      set left [expr {$count - $index + 1}]
+      set aim [expr {$start + ($to - $start - ($left - 1) * $gap) / $left}]
+      set low [expr {$start + $least}]
+      set high [expr {min($start + $most, $to - ($left - 1) * ($least + $gap))}]
+      set candidates [list $aim $low $high]
+      foreach cover $covers {
+        lassign $cover a b
+        lappend candidates [expr {$a - $gap}] $a [expr {$b - $gap}] $b
+      }
+      set best {}
+      foreach place $candidates {
+        set place [expr {$place >= 0 ? $place / $grid * $grid : -((-$place + $grid - 1) / $grid * $grid)}]
+        if {$place < $low || $place > $high} {
+          continue
+        }
+        set clear 1
+        foreach cover $covers {
+          lassign $cover a b
+          if {($place > $a - $gap && $place < $a) || ($place > $b - $gap && $place < $b)} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && ($best eq {} || abs($place - $aim) < abs($best - $aim))} {
+          set best $place
+        }
+      }
+      if {$best eq {}} {
+        break
+      }
+      lappend result [list $start $best]
+      set start [expr {$best + $gap}]
     }
-    lappend result [list $start $end]
+    if {[llength $result] == $count - 1 && $to - $start >= $least && $to - $start <= $most} {
+      lappend result [list $start $to]
+      return $result
+    }
   }
-  return $result
+  error "pdn: no split of [microns [expr {$to - $from}]] um into fingers clears the net's own shapes"
+}
+
+# Spans across a link of its net's own shapes on the link's layer that overlap the link
+proc link_covers {net layer_name link along} {
+  set covers {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set box [box_of $sbox]
+      if {![boxes_overlap $box $link]} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      lappend covers [expr {$along eq "x" ? [list $x0 $x1] : [list $y0 $y1]}]
+    }
+  }
+  return $covers
 }
 
 # Link one supply pad to its ring side
@@ -326,7 +384,7 @@ proc link_pad {pad side net_name pin_name} {
   # Draw the link as fingers, each with its vias
   set swire [odb::dbSWire_create $net ROUTED]
   set along [expr {$vertical ? "x" : "y"}]
-  set finger_list [fingers {*}$stretch]
+  set finger_list [fingers {*}$stretch [link_covers $net $link_layer $link $along]]
   set index 0
   set links {}
   set ring_arrays 0
