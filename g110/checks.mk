@@ -281,7 +281,8 @@ g110-paths-13-bad: g110-paths-13
 
 # Every own check of the grade that needs no sign-off report
 g110-checks: g110-check-clock g110-check-clock-bad g110-check-stream g110-check-stream-bad g110-check-floorplan \
-  g110-enables g110-check-spares g110-check-spares-bad g110-paths-13 g110-paths-13-bad g110-slits g110-slits-bad
+  g110-enables g110-check-spares g110-check-spares-bad g110-paths-13 g110-paths-13-bad g110-slits g110-slits-bad \
+  g110-top-metal g110-top-metal-bad
 
 # The kit's slit rules over the whole die
 # Sign-off leaves the kit's extra rules out of this chip's runs, as at a release above 10,000 cells,
@@ -307,6 +308,31 @@ g110-slits-bad:
 	$(call g110_built,$(G110_GDS),run make g110)
 	$(call stage,$(G110_SLITS_DIR)/bad,$(G110_GDS) flow/slits.py,$(G110_SLITS_DIR)/bad/counts.txt,$(G110_SLITS_BAD_RUN))
 	@grep "slits" $(G110_SLITS_DIR)/bad/log.txt | tail -3
+
+# The kit's top-metal rules, recommended ones included, and TM2.bR by its text
+# flow/top_metal.py runs the kit's main deck with its topmetal1, topvia2 and topmetal2 tables and
+# the recommended rules on the chip's top metals, measures TM2.bR as its text states it, and fails
+# on any marker of either. The bad copy adds two 10 um TopMetal2 bars 3 um apart over 70 um and
+# must fail on the own TM2.bR measure alone, with one marker.
+G110_TOP_METAL_DIR := $(G110_DIR)/top_metal
+G110_TOP_METAL_RUN := $(GDS_PYTHON) flow/top_metal.py $(G110_GDS) $(G110_TOP_METAL_DIR)/good --threads $(THREADS)
+G110_TOP_METAL_BAD_RUN := if $(GDS_PYTHON) flow/top_metal.py $(G110_GDS) $(G110_TOP_METAL_DIR)/bad --bad --threads $(THREADS) \
+  > $(G110_TOP_METAL_DIR)/bad.txt 2>&1; then cat $(G110_TOP_METAL_DIR)/bad.txt; echo "g110-top-metal-bad: the copy passed"; exit 1; fi; \
+  cat $(G110_TOP_METAL_DIR)/bad.txt; grep -q "^top_metal: own TM2.bR: .* 1 of them beside wide metal" $(G110_TOP_METAL_DIR)/bad.txt && \
+  grep -q "^top_metal: FAIL 0 deck markers (none), 1 own TM2.bR markers" $(G110_TOP_METAL_DIR)/bad.txt && \
+  echo "g110-top-metal-bad: the copy fails as it must, on the own TM2.bR measure alone"
+
+.PHONY: g110-top-metal g110-top-metal-bad
+
+g110-top-metal:
+	$(call g110_built,$(G110_GDS),run make g110)
+	$(call stage,$(G110_TOP_METAL_DIR)/good,$(G110_GDS) flow/top_metal.py,$(G110_TOP_METAL_DIR)/good/counts.txt,$(G110_TOP_METAL_RUN))
+	@grep "^top_metal:" $(G110_TOP_METAL_DIR)/good/log.txt
+
+g110-top-metal-bad:
+	$(call g110_built,$(G110_GDS),run make g110)
+	$(call stage,$(G110_TOP_METAL_DIR)/bad,$(G110_GDS) flow/top_metal.py,$(G110_TOP_METAL_DIR)/bad/counts.txt,$(G110_TOP_METAL_BAD_RUN))
+	@grep "top.metal" $(G110_TOP_METAL_DIR)/bad/log.txt | tail -3
 
 # The checks that run after the grade's sign-off
 g110-report-checks: g110-netlist-checks g110-bench-checks g110-paths-checks

@@ -369,7 +369,8 @@ h512-power-checks: h512-power-table h512-power-table-bad h512-power-locked
 # Every own check of the derivative that needs no sign-off report
 h512-checks: h512-check-clock h512-check-clock-bad h512-check-stream h512-check-stream-bad h512-check-floorplan \
   h512-check-floorplan-bad h512-check-floorplan-final h512-enables h512-check-spares h512-check-spares-bad \
-  h512-paths-20 h512-paths-20-bad h512-slits h512-slits-bad
+  h512-paths-20 h512-paths-20-bad h512-slits h512-slits-bad \
+  h512-top-metal h512-top-metal-bad
 
 # The kit's slit rules over the whole die
 # Sign-off leaves the kit's extra rules out of this chip's runs, as at a release above 10,000 cells,
@@ -395,6 +396,31 @@ h512-slits-bad:
 	$(call g110_built,$(H512_GDS),run make h512-gds)
 	$(call stage,$(H512_SLITS_DIR)/bad,$(H512_GDS) flow/slits.py,$(H512_SLITS_DIR)/bad/counts.txt,$(H512_SLITS_BAD_RUN))
 	@grep "slits" $(H512_SLITS_DIR)/bad/log.txt | tail -3
+
+# The kit's top-metal rules, recommended ones included, and TM2.bR by its text
+# flow/top_metal.py runs the kit's main deck with its topmetal1, topvia2 and topmetal2 tables and
+# the recommended rules on the chip's top metals, measures TM2.bR as its text states it, and fails
+# on any marker of either. The bad copy adds two 10 um TopMetal2 bars 3 um apart over 70 um and
+# must fail on the own TM2.bR measure alone, with one marker.
+H512_TOP_METAL_DIR := $(H512_DIR)/top_metal
+H512_TOP_METAL_RUN := $(GDS_PYTHON) flow/top_metal.py $(H512_GDS) $(H512_TOP_METAL_DIR)/good --threads $(THREADS)
+H512_TOP_METAL_BAD_RUN := if $(GDS_PYTHON) flow/top_metal.py $(H512_GDS) $(H512_TOP_METAL_DIR)/bad --bad --threads $(THREADS) \
+  > $(H512_TOP_METAL_DIR)/bad.txt 2>&1; then cat $(H512_TOP_METAL_DIR)/bad.txt; echo "h512-top-metal-bad: the copy passed"; exit 1; fi; \
+  cat $(H512_TOP_METAL_DIR)/bad.txt; grep -q "^top_metal: own TM2.bR: .* 1 of them beside wide metal" $(H512_TOP_METAL_DIR)/bad.txt && \
+  grep -q "^top_metal: FAIL 0 deck markers (none), 1 own TM2.bR markers" $(H512_TOP_METAL_DIR)/bad.txt && \
+  echo "h512-top-metal-bad: the copy fails as it must, on the own TM2.bR measure alone"
+
+.PHONY: h512-top-metal h512-top-metal-bad
+
+h512-top-metal:
+	$(call h512_built,$(H512_GDS),run make h512)
+	$(call stage,$(H512_TOP_METAL_DIR)/good,$(H512_GDS) flow/top_metal.py,$(H512_TOP_METAL_DIR)/good/counts.txt,$(H512_TOP_METAL_RUN))
+	@grep "^top_metal:" $(H512_TOP_METAL_DIR)/good/log.txt
+
+h512-top-metal-bad:
+	$(call h512_built,$(H512_GDS),run make h512)
+	$(call stage,$(H512_TOP_METAL_DIR)/bad,$(H512_GDS) flow/top_metal.py,$(H512_TOP_METAL_DIR)/bad/counts.txt,$(H512_TOP_METAL_BAD_RUN))
+	@grep "top.metal" $(H512_TOP_METAL_DIR)/bad/log.txt | tail -3
 
 # The checks that run after the derivative's sign-off
 h512-report-checks: h512-netlist-checks h512-paths-checks h512-power-checks
