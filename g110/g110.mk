@@ -222,14 +222,25 @@ g110-leaf: $(G110_LEAF_DB)
 $(G110_LEAF_DB): $(G110_POST_CTS_DB) FORCE
 	$(call stage,$(G110_LEAF_DIR),$(G110_POST_CTS_DB) g110/leaf_reach.tcl $(G110_BACKEND_SHARED),$(G110_LEAF_DB) $(G110_LEAF_DIR)/leaf.def,env BBM_IN=$(G110_POST_CTS_DB) BBM_OUT=$(G110_LEAF_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/g110/leaf_reach.tcl)
 
+# Far registers of a leaf group on a gate of their own (g110/leaf_far.tcl)
+G110_LEAF_FAR_DIR := $(G110_DIR)/leaf_far
+G110_LEAF_FAR_DB := $(G110_LEAF_FAR_DIR)/leaf_far.odb
+
+.PHONY: g110-leaf-far
+
+g110-leaf-far: $(G110_LEAF_FAR_DB)
+
+$(G110_LEAF_FAR_DB): $(G110_LEAF_DB) FORCE
+	$(call stage,$(G110_LEAF_FAR_DIR),$(G110_LEAF_DB) g110/leaf_far.tcl $(G110_BACKEND_SHARED),$(G110_LEAF_FAR_DB) $(G110_LEAF_FAR_DIR)/leaf_far.def,env BBM_IN=$(G110_LEAF_DB) BBM_OUT=$(G110_LEAF_FAR_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/g110/leaf_far.tcl)
+
 # Routing, as for 1.0
 G110_ROUTE_DIR := $(G110_DIR)/route
 G110_ROUTE_DB := $(G110_ROUTE_DIR)/route.odb
 
 g110-route: $(G110_ROUTE_DB)
 
-$(G110_ROUTE_DB): $(G110_LEAF_DB) FORCE
-	$(call stage,$(G110_ROUTE_DIR),$(G110_LEAF_DB) $(G110_SDC) $(SHIFT_SDC) flow/route.tcl $(G110_BACKEND_SHARED),$(G110_ROUTE_DB) $(G110_ROUTE_DIR)/route.def,env BBM_IN=$(G110_LEAF_DB) BBM_SDC=$(G110_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(G110_ROUTE_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/flow/route.tcl)
+$(G110_ROUTE_DB): $(G110_LEAF_FAR_DB) FORCE
+	$(call stage,$(G110_ROUTE_DIR),$(G110_LEAF_FAR_DB) $(G110_SDC) $(SHIFT_SDC) flow/route.tcl $(G110_BACKEND_SHARED),$(G110_ROUTE_DB) $(G110_ROUTE_DIR)/route.def,env BBM_IN=$(G110_LEAF_FAR_DB) BBM_SDC=$(G110_SDC) BBM_SHIFT_SDC=$(SHIFT_SDC) BBM_OUT=$(G110_ROUTE_DIR) BBM_THREADS=$(THREADS) $(PNR) -exit $(G110_SCRIPTS)/flow/route.tcl)
 
 # Power recovery, as for 1.2
 G110_RECOVER_DIR := $(G110_DIR)/recover
