@@ -394,7 +394,7 @@ g110-flush-bad: $(G110_DESIGN)
 	done
 
 # Pictures of the grade's final layout: the die, the stream registers at the east edge, and the
-# south supply pads with the fingers that link them to the core ring
+# south and west supply pads with the fingers that link them to the core ring
 .PHONY: g110-picture
 
 g110-picture: $(G110_FINAL_DB)
@@ -403,6 +403,8 @@ g110-picture: $(G110_FINAL_DB)
 	  BBM_AREA="1700 520 1960 1380" $(VIEW) flow/picture.tcl
 	env BBM_DEF=$(G110_FINAL_DEF) BBM_PICTURE=$(G110_FINAL_DIR)/links.png BBM_RESOLUTION=0.4 BBM_SUPPLY=1 \
 	  BBM_AREA="920 240 1420 420" $(VIEW) flow/picture.tcl
+	env BBM_DEF=$(G110_FINAL_DEF) BBM_PICTURE=$(G110_FINAL_DIR)/west_links.png BBM_RESOLUTION=0.3 BBM_SUPPLY=1 \
+	  BBM_AREA="240 310 400 500" $(VIEW) flow/picture.tcl
 
 # The grade's bench in the four-state simulator at the grade's and the 99.93 MHz core periods
 # Sign-off runs the bench in the two-state simulator at the grade's clocks alone. The faulty copy
