@@ -61,20 +61,20 @@ bbm_chip_g110,bench_idle_from_ns,1.30557e+06
 bbm_chip_g110,bench_idle_to_ns,1.32186e+06
 bbm_chip_g110,bench_power_from_ns,1.34746e+06
 bbm_chip_g110,bench_power_to_ns,1.42193e+06
-bbm_chip_g110,cell_area_um2,631526
+bbm_chip_g110,cell_area_um2,631418
 bbm_chip_g110,core_area_um2,2.28397e+06
 bbm_chip_g110,die_area_um2,5.1076e+06
 bbm_chip_g110,excepted_endpoints,768
 bbm_chip_g110,exceptions,24
-bbm_chip_g110,hold_slack_ns,0.146211
+bbm_chip_g110,hold_slack_ns,0.143884
 bbm_chip_g110,max_delays_ns,6.8
 bbm_chip_g110,multicycles,3
 bbm_chip_g110,period_ns,6.818
-bbm_chip_g110,power_mw,85.3769
-bbm_chip_g110,setup_slack_ns,0.258222
+bbm_chip_g110,power_mw,85.3514
+bbm_chip_g110,setup_slack_ns,0.257647
 bbm_chip_g110,synth_cells,31126
-bbm_chip_g110,timed_endpoints,20408
-bbm_chip_g110,wire_length_um,1.89204e+06
+bbm_chip_g110,timed_endpoints,20414
+bbm_chip_g110,wire_length_um,1.88817e+06
 bbm_chip_h512,bench_bucket_rate_mhz,110
 bbm_chip_h512,bench_idle_from_ns,1.32884e+06
 bbm_chip_h512,bench_idle_to_ns,1.34513e+06
