@@ -1,9 +1,10 @@
 """The kit's rules of the two top metals and the via between them, recommended ones included.
 
 The kit's TM2.bR wants 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of
-more than 50 um, as between the fingers of a supply pad link. Sign-off's drc reports no such rule
-on this chip. This script keeps the layers that the kit's topmetal1, topvia2 and topmetal2 tables
-read (TopMetal1, TopVia2, TopMetal2, the inductor mark and the edge seal), and on that copy
+more than 50 um, as between the fingers of a supply pad link. Sign-off's drc runs the kit's deck
+with that rule, which misses such fingers (below). This script keeps the layers that the kit's
+topmetal1, topvia2 and topmetal2 tables read (TopMetal1, TopVia2, TopMetal2, the inductor mark
+and the edge seal), and on that copy
 1. runs the kit's main deck (ihp-sg13g2.drc, as installed) with those tables alone and with the
    recommended rules on;
 2. measures TM2.bR as the rule's text states it: every space or notch of the merged TopMetal2
