@@ -80,20 +80,20 @@ bbm_chip_h512,bench_idle_from_ns,1.32884e+06
 bbm_chip_h512,bench_idle_to_ns,1.34513e+06
 bbm_chip_h512,bench_power_from_ns,2.70422e+06
 bbm_chip_h512,bench_power_to_ns,2.85316e+06
-bbm_chip_h512,cell_area_um2,662378
+bbm_chip_h512,cell_area_um2,661786
 bbm_chip_h512,core_area_um2,3.40093e+06
 bbm_chip_h512,die_area_um2,6.53314e+06
 bbm_chip_h512,excepted_endpoints,778
 bbm_chip_h512,exceptions,29
-bbm_chip_h512,hold_slack_ns,0.140137
+bbm_chip_h512,hold_slack_ns,0.134716
 bbm_chip_h512,max_delays_ns,6.8
 bbm_chip_h512,multicycles,3
 bbm_chip_h512,period_ns,6.818
-bbm_chip_h512,power_mw,70.9567
-bbm_chip_h512,setup_slack_ns,0.386692
+bbm_chip_h512,power_mw,70.9369
+bbm_chip_h512,setup_slack_ns,0.393238
 bbm_chip_h512,synth_cells,31745
 bbm_chip_h512,timed_endpoints,31723
-bbm_chip_h512,wire_length_um,2.25665e+06
+bbm_chip_h512,wire_length_um,2.25577e+06
 bbm_chip_lp,bench_bucket_rate_mhz,99.939
 bbm_chip_lp,bench_idle_from_ns,1.30652e+06
 bbm_chip_lp,bench_idle_to_ns,1.32445e+06
