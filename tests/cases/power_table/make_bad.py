@@ -19,8 +19,11 @@ def first_register(lines):
 # Each case changes a copy of the good inputs in one respect and names the failure it must give
 def truncated(lines, figures):
     middle = len(lines) // 2
-    text = "\n".join(lines[:middle] + [lines[middle][:len(lines[middle]) // 3]])
-    return text, figures, f"line {middle + 1}: 1 fields, not 6"
+    cut = lines[middle][:len(lines[middle]) // 3]
+    # A third of the line may end inside its first field or after it, by the length of its name
+    fields = len(cut.split("\t"))
+    text = "\n".join(lines[:middle] + [cut])
+    return text, figures, f"line {middle + 1}: {fields} fields, not 6"
 
 
 def cut_at_line(lines, figures):
