@@ -15,11 +15,11 @@ Release 3.0 (``bbm_chip_h512``, not yet released) is the function of release 2.0
 - Each side of the pad ring is 296 um longer, and I/O filler takes the added length. The west and north pads keep their distance from the north-west corner, so the digitizer group keeps its pitch around ``dig_dco`` and the dco spine its length. The east and south rows move by half the added length, so the stream and SPI pads stay beside their supply pairs and ``core_clk`` keeps its offset from the middle of the south edge.
 - After reset H is 256 and the part behaves as 2.0. To serve another ring, clear ``RUN``, wait for ``IDLE``, drain or acknowledge the last bank, then write H (64 to 512) to ``HARMONIC`` at 0x07 and read it back. A write refused because a run, a due bank or a frame is still going sets ``STATUS.REFUSED`` and keeps the old H. The chip then realigns on the next marker.
 - Templates and gains for buckets 256 to H-1 are written with command bit 3 set, and a bank of more than 256 buckets is read over SPI in two frames, buckets 0 to 255 with bit 3 clear and 256 to H-1 with bit 3 set, each from address 0. Acknowledge the bank after both. A stream frame carries 4 + 8H bytes, 4,100 at H = 512.
-- At the pads with 10 pF the stream keeps +0.415 ns of setup at slow and +0.602 ns of hold at fast, and at least +0.118 ns on either side at every corner, against the 5.5 ns that the receiver needs about each ``str_clk`` edge (``make h512-check-stream``, runs/slits.rst). The window is off centre at slow, where the data outputs spread over 0.41 ns.
-- The sustained workload at H = 512 takes 71.0 mW (70.957) at the grade's clocks, less than 2.0, because each memory half draws clock power only while it is accessed.
-- ``make h512-handoff`` writes the views into ``build/handoff_3.0/``, the same files as 2.0's and ``bbm_chip_capture.sdc`` for the capture mode, in which ``test_mode`` high sends ``tck`` to every register and the functional inputs and outputs are timed against ``tck`` with the tester's budgets of 5 to 15 ns. Time the model of 3.0 on the board as for 2.0 (``g110/model_top.sdc``). The read-back gave sign-off's slacks to 0.1 ps in all three modes with sign-off's Liberty, and at most 30 ps less with the kit's (shift hold at slow; func setup at slow +0.365 against +0.387 ns), runs/slits.rst. The layout of 3.0 repairs setup on the routed chip to 0.35 ns with the kit's Liberty, because that revision is slower than sign-off's on long logic paths (the correlator's adders by 3 to 10% a cell).
+- At the pads with 10 pF the stream keeps +0.415 ns of setup at slow and +0.602 ns of hold at fast, and at least +0.118 ns on either side at every corner, against the 5.5 ns that the receiver needs about each ``str_clk`` edge (``make h512-check-stream``, runs/top_metal.rst). The window is off centre at slow, where the data outputs spread over 0.41 ns.
+- The sustained workload at H = 512 takes 70.9 mW (70.937) at the grade's clocks, less than 2.0, because each memory half draws clock power only while it is accessed.
+- ``make h512-handoff`` writes the views into ``build/handoff_3.0/``, the same files as 2.0's and ``bbm_chip_capture.sdc`` for the capture mode, in which ``test_mode`` high sends ``tck`` to every register and the functional inputs and outputs are timed against ``tck`` with the tester's budgets of 5 to 15 ns. Time the model of 3.0 on the board as for 2.0 (``g110/model_top.sdc``). The read-back gave sign-off's slacks to 0.1 ps in all three modes with sign-off's Liberty, and at most 22 ps less with the kit's (func setup at slow, +0.372 against +0.393 ns), runs/top_metal.rst. The layout of 3.0 repairs setup on the routed chip to 0.35 ns with the kit's Liberty, because that revision is slower than sign-off's on long logic paths (the correlator's adders by 3 to 10% a cell).
 - 3.0 carries the reset mends of 2.0, the reset-order mend included, with the same behaviour at the ports.
-- As in the current layout of 2.0, each VDD and VSS pad joins the core ring through two or three fingers of at most 20 um on TopMetal1 or TopMetal2, 3 um apart, so that no top metal needs slits by the kit's rules (runs/slits.rst). Nothing at the pins changes.
+- As in the current layout of 2.0, each VDD and VSS pad joins the core ring through two or three fingers of at most 20 um on TopMetal1 or TopMetal2, 5 um apart, so that no top metal needs slits by the kit's rules and the long fingers keep the 5 um of the kit's TM2.bR (runs/slits.rst, runs/top_metal.rst). Nothing at the pins changes.
 
 Release 2.0
 -----------
@@ -27,12 +27,12 @@ Release 2.0
 Release 2.0 is the function of release 1.3 timed for a 110 MHz ring: core clock 6.818 ns (146.67 MHz), ``dig_dco`` 9.091 ns, ``str_clk`` 27.272 ns, with ``spi_sclk`` and ``tck`` unchanged. It is pin-compatible with release 1.3: the ports, bond pads and their order, the outline, the keep-out, the pad ring, the supplies and the macro places are the same, so a board built for 1.3 takes it. Every port budget is in ns from a clock edge, so a 2.0 part also meets the 99.93 MHz clocks of 1.3, and its bench runs at both. What differs:
 
 - The functional constraints are ``bbm_chip_func.sdc`` of ``build/handoff_2.0/`` (constraints/g110_func.sdc): the grade's periods, crossings bounded at 6.8 ns, and ``sout`` generated from ``core_clk`` through the whole tree to the ``str_clk`` pad. There is no ``str_launch`` clock. The shift constraints are those of 1.3.
-- The stream registers and ``str_clk`` run on the core clock with alternate-cycle enables, each beside its pad at the east edge, and ``str_clk`` is placed in the middle of the measured window. At the pads with 10 pF the stream keeps +0.253 ns of setup at slow and +0.639 ns of hold at fast against the 5.5 ns that the receiver needs about each ``str_clk`` edge (``make g110-check-stream``, runs/slits.rst). Each stream register drives its pad over a wire of its own, and its other loads through a buffer. When you time the model of ``build/handoff_2.0/`` on the board, take the stream outputs' hold one core cycle later, as the grade's constraints do (``g110/model_top.sdc`` shows how), since a byte never changes on the core edge that moves ``str_clk``.
+- The stream registers and ``str_clk`` run on the core clock with alternate-cycle enables, each beside its pad at the east edge, and ``str_clk`` is placed in the middle of the measured window. At the pads with 10 pF the stream keeps +0.254 ns of setup at slow and +0.641 ns of hold at fast against the 5.5 ns that the receiver needs about each ``str_clk`` edge (``make g110-check-stream``, runs/top_metal.rst). Each stream register drives its pad over a wire of its own, and its other loads through a buffer. When you time the model of ``build/handoff_2.0/`` on the board, take the stream outputs' hold one core cycle later, as the grade's constraints do (``g110/model_top.sdc`` shows how), since a byte never changes on the core edge that moves ``str_clk``.
 - After ``rst_n``, ``str_clk`` starts toggling one byte earlier than in 1.3 and its level is inverted against 1.3's until the next reset. Data and frame are unchanged, and a receiver that samples on both edges, as the interface document asks, sees no difference.
 - 1,160 spare cells stand in 57 islands, every register within 135 um of one. The 20 spare flip-flops are sinks of the clock tree beside registers of their branch, so a later ECO times them like any register.
-- The sustained workload takes 85.4 mW (85.377) at the grade's clocks (goal at most 88.0 mW). The core clock's insertion is 2.819 ns and its skew 0.555 ns at slow with OCV.
+- The sustained workload takes 85.4 mW (85.351) at the grade's clocks (goal at most 88.0 mW). The core clock's insertion is 2.826 ns and its skew 0.554 ns at slow with OCV (runs/top_metal.rst).
 - Four behaviours at the ports differ from the release commit 0f0ec8a and from 1.0 to 1.3, whose RTL keeps them: a frame begun during ``rst_n`` is taken in full or ignored in full, never one bit late; after a pipeline reset that overflowed the input FIFO the chip realigns on the first marker after the lost words, without ``MARK_ERR``; after a pipeline reset and a receiver reset together it realigns on a marker that reached the pins after the receiver reset, without ``MARK_ERR``; and a pipeline reset at the wrap that ends a period either stops the swap, and the next bank to fill stays the one that ``IDLE_BANK`` does not name, or lets ``OVERRUN`` set with it (doc/interface.rst). The ports, pads and constraints of a board do not change.
-- Each VDD and VSS pad joins the core ring through two or three fingers of at most 20 um on TopMetal1 or TopMetal2, 3 um apart, where the release commit 0f0ec8a and releases 1.0 to 1.3 have one shape of up to 65 um that the kit's rules want slotted (runs/slits.rst). Nothing at the pins changes.
+- Each VDD and VSS pad joins the core ring through two or three fingers of at most 20 um on TopMetal1 or TopMetal2, 5 um apart, where the release commit 0f0ec8a and releases 1.0 to 1.3 have one shape of up to 65 um that the kit's rules want slotted (runs/slits.rst, runs/top_metal.rst). Nothing at the pins changes.
 
 Release 1.3
 -----------

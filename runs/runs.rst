@@ -285,3 +285,30 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 (routing check)
      - 0 (density rules included; slit rules of the extra deck 0)
      - 631,526
+   * - 2.0 with 5 um finger gaps, record run, stopped before sign-off: the own clock check failed, core skew 0.603 ns at slow (runs/top_metal.rst)
+     - d4a858d
+     - filled GDS, own checks, stopped at the clock check
+     - not read
+     - not read
+     - not read
+     - 0 (routing check)
+     - not read
+     - not read
+   * - 2.0 with 5 um finger gaps and far registers on leaf gates of their own, record run, SIGNOFF PASS bbm_chip_g110, 29 checks (runs/top_metal.rst)
+     - 9152c94
+     - filled GDS, sign-off with --record, own checks, hand-off of 2.0 read back
+     - +0.258 (func)
+     - 0.000
+     - +0.144 (func, fast)
+     - 0 (routing check)
+     - 0 (density rules included; slit rules of the extra deck 0; top-metal rules with the recommended ones and TM2.bR by its text 0)
+     - 631,418
+   * - 3.0 with 5 um finger gaps, record run, SIGNOFF PASS bbm_chip_h512, 29 checks; own checks after sign-off completed at 0026fcc (runs/top_metal.rst)
+     - 6e0c984
+     - filled GDS, sign-off with --record, own checks, hand-off of 3.0 read back in three modes
+     - +0.393 (func)
+     - 0.000
+     - +0.135 (func, fast); capture +0.410 at slow
+     - 0 (routing check)
+     - 0 (density rules included; slit rules of the extra deck 0; top-metal rules with the recommended ones and TM2.bR by its text 0)
+     - 661,786

@@ -3,6 +3,8 @@ Supply links without slits: 2.0 and 3.0
 
 The layouts of 2.0 and 3.0 (record runs at 1b1ba76 and 0c7ad4e, runs/reset_order.rst) broke two of the kit's rules that sign-off did not run: Slt.c.TM1 and Slt.c.TM2, which want slits in TopMetal1 and TopMetal2 that are wider than 30 um both ways. Both chips are laid out anew with the supply pads linked to the core ring by fingers, and a check of the kit's slit rules over the whole die joins the record runs of both. Their RTL, constraints and scripts are otherwise unchanged.
 
+The 3 um gaps between the fingers of these layouts broke the kit's recommended TM2.bR twice on 2.0; the gap is 5 um since, and both chips were laid out and signed off again (runs/top_metal.rst).
+
 The fault
 ---------
 
