@@ -22,7 +22,7 @@ The mend
 
 - The gap is 5 um (``link_finger_gap``, 2b5ec40). A VDD link of 65 um now has three fingers of 18.33 to 18.34 um, and the VSS links two or three fingers of 12.68 to 18.50 um (floorplan logs).
 - A 5 um gap moved the upper finger of 2.0's west VSS link to start 0.11 um below the end of a VSS strap that overlaps the link, which left a TM2.b notch of 0.11 um (found by the check below on the floorplan stream). Each gap now lies wholly inside or wholly clear of every shape of the link's own net on the link's layer, and the fingers are as equal as that allows (818b88a).
-- The 2.0 stage ``g110-antennas`` stopped on a router query when it found no antenna to repair, since nothing had been routed in its session; it now keeps the routes as recovered in that case, and the final stage judges them with the router's own check (7fe2ccb).
+- The 2.0 stage ``g110-antennas`` stopped on a router query when it found no antenna to repair, since the stage itself had routed nothing; it now keeps the routes as recovered in that case, and the final stage judges them with the router's own check (7fe2ccb).
 
 2.0's layout with 5 um gaps then failed the own clock check before its sign-off run: core skew at slow 0.603 ns against 0.6 ns, with 5% on-chip variation (insertion 2.872 ns). The latest core clock pins were two registers of one leaf clock group, ``template_q[29]`` and ``template_q[33]`` of the correlator, 151 um apart on either side of the template memory: the group's centre fell inside the memory, legalization put its gate and leaf buffer on the upper side, and the lower register, about 170 um from the buffer, hung on a wire round the memory; its clock came 52 ps after that of any register outside the group (``template_q[33]``, beside the buffer but behind the gate's own long clock wire, 40 ps). A new stage on the placed tree, ``g110-leaf-far`` (g110/leaf_far.tcl, 7311ed3), gives the registers of a leaf group that stand more than 150 um from their gate's or leaf buffer's output a gate of their own at their centre, on the group's enable and test enable, clocked from the nearest leaf net of the same regional tree with fewer than 8 loads. On this layout it added three gates, for ``take_charge[4]``, ``host_rdata[39]`` and ``template_q[29]``, and the core skew at slow became 0.554 ns (insertion 2.826 ns). The enable check counts 670 leaf gates (667 before) and passes, and the final netlist is proved equal to the RTL. 3.0 does not run this stage: its layout with 5 um gaps gave 0.534 ns.
 
